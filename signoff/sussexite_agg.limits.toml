@@ -58,3 +58,14 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_contribution_cycles_per_packet"
 max = 4.0
+
+# Sustained release rate at 16 multiply lanes (128 / 16 cycles)
+[[goal]]
+figure = "bench_release_cycles_per_release"
+max = 8.0
+
+# Outline at the 54% starting utilization, frozen with the RTL: the
+# bounding box of the L, 307.584 x 192.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 59130.0
