@@ -408,18 +408,52 @@ M7.
 
 The supply enters from bumps on a 50 um pitch, centred on the bounding box,
 with VDD and VSS alternating in both directions. Bumps over the notch belong
-to the neighbour and are not used, which leaves 18 bumps, 9 of each net. The
-grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8
-and M9 for power only. Each bump feeds its net's M9 straps under its 20 um
-pad, and sign-off takes these points as the supply sources. The limit is 3%
-per rail at 1.25 times the peak workload's power, checked as 2.4% at the
-workload's power. Each macro is analysed at the requirements' figure, 4 mW
-for a bank and 1.5 mW for a register file, less the Liberty power that the
-workload gives it, or at its Liberty power alone where that is larger, which
-is pessimistic.
+to the neighbour and are not used, which leaves 18 bumps, 9 of each net. Each
+bump feeds its net's M9 straps under its 20 um pad, and sign-off takes these
+points as the supply sources.
 
-The bumps sit directly over the block, so the block's budget is the whole
-drop from the bump to the cell rails, and the drop ahead of the bumps belongs
-to the package and the switch top level. The 3% at 1.25 times the peak power
-is a linear bound, so it is checked as 3% / 1.25 = 2.4% at the workload's
-power.
+The straps of the core grid are listed below, with the pitch at which each
+net repeats. M8 and M9 carry power only. The kit gives them 0.4 ohm a square,
+so their straps take the technology LEF's largest width of 2 um. The M9
+pitch puts two straps of each net under every pad, and M8 runs at twice that
+density. M9 starts with the strap nearest the west edge, which is a VDD strap
+over the register files.
+
+======== ========== ========== =============================================
+Layer    Width, um  Pitch, um  Joins
+======== ========== ========== =============================================
+M1, M2   0.018      0.54       the cell rails, to M5
+M5       0.12       5.4        M6, and the banks' M4 supply pins
+M6       0.288      5.4        M7
+M7       0.544      10.8       M8
+M8       2.0        6.25       M9
+M9       2.0        12.5       the bumps
+======== ========== ========== =============================================
+
+The banks join the core M5 straps that cross their M4 supply pins. The
+register files sit on the west edge, up to 28 um from the nearest bump
+column, and in run ``layout_r2`` the two core M5 straps over each file were
+its only feed. The files then had the worst drop of the block, and most of
+it lay between their pins and M7. Each register file therefore has a grid of
+its own, which the core grid leaves with a 1 um halo. It has seven M5 straps
+of each net at a 1.2 um pitch across all its M4 supply pins, M6 straps at a
+2.4 um pitch and three M7 straps of each net, which join the M8 straps above.
+Its M5 straps end 0.6 um short of the signal pins on the file's east side. The
+vias between M6 and M7 are spread to a 0.34 um by 0.08 um cut pitch, and
+those between M8 and M9 to 0.114 um, because the default arrays break the
+deck's via spacing. On the routed database of run ``layout_r2``, with only
+the grid rebuilt (run ``ir_trial``), the static drop at the workload's
+power was 1.88% on VDD and 1.51% on VSS, still worst at the register
+files. These figures rest on the macros' Liberty power and are estimates.
+
+The limit is 3% per rail at 1.25 times the peak workload's power. The 3% is
+a linear bound, so it is checked as 3% / 1.25 = 2.4% at the workload's
+power. The bumps sit directly over the block, so the block's budget is the
+whole drop from the bump to the cell rails, and the drop ahead of the bumps
+belongs to the package and the switch top level.
+
+Each bank is analysed at the specification's 4 mW, its Liberty power of
+about 2.8 mW plus 1.2 mW. A register file's Liberty power alone is 5.4 mW,
+above the specification's 1.5 mW. Sign-off refuses a zero there, so each
+file gets 0.001 mW on top and is analysed at about 5.4 mW, which is
+pessimistic.

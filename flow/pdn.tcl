@@ -57,14 +57,27 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M8 and M9 run at a quarter of the bump pitch, VDD and VSS 6.25 um apart,
-# placed so that every pad covers two straps of each net. M7 carries the
-# current down to the M5 and M6 mesh, which feeds the M1 and M2 rails.
+# M9 runs at a quarter of the bump pitch, VDD and VSS 6.25 um apart,
+# placed so that every pad covers two straps of each net. M8 runs at twice
+# that density. Both are 0.4 ohm a square, so their straps take the LEF's
+# largest width. M7 carries the current down to the M5 and M6 mesh, which
+# feeds the M1 and M2 rails.
 set strap_pitch   [expr {$bump_pitch / 4}]
-set top_width     1.6
+set top_width     2.0
 set top_spacing   [expr {$strap_pitch / 2 - $top_width}]
+set m8_pitch      [expr {$strap_pitch / 2}]
+set m8_spacing    [expr {$m8_pitch / 2 - $top_width}]
+set row_offset    [expr {fmod([lindex $rows 0] - 3 * $strap_pitch / 4, $m8_pitch)}]
+
+# M9 starts with the strap nearest the west edge, whichever net it is.
+# Otherwise the register files on that edge lie 12 um from the nearest VDD
+# strap.
 set column_offset [expr {fmod([lindex $columns 0] - 3 * $strap_pitch / 4, $strap_pitch)}]
-set row_offset    [expr {fmod([lindex $rows 0] - 3 * $strap_pitch / 4, $strap_pitch)}]
+set first_strap   GROUND
+if {$column_offset >= $strap_pitch / 2} {
+  set column_offset [expr {$column_offset - $strap_pitch / 2}]
+  set first_strap   POWER
+}
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -72,10 +85,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $strap_pitch \
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset $row_offset
 add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $strap_pitch \
-  -offset $column_offset
+  -offset $column_offset -starts_with $first_strap
 
 # Default via arrays break the deck's via spacing from V6 up, so V6 and V8
 # are spread out.
@@ -86,10 +99,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros join from the M5 straps over their M4 supply pins.
-define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeregfile_64x64} \
+# Banks join from the M5 straps over their M4 supply pins.
+define_pdn_grid -name banks -macro -cells fakeram7_64x256 \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# Each register file draws about 8 mA on 8.4 um of west edge, too much for
+# the two core M5 straps that cross it. Its own grid drops M5 straps over
+# all its M4 pins and M6 and M7 straps up to the M8 straps, and stays
+# 0.6 um clear of the signal pins on its east side.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 \
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12  -spacing 0.072 -pitch 1.2 -offset 0.2
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.4 -offset 0.3
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.456 -pitch 2.7 -offset 0.3
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 

@@ -77,12 +77,12 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # The bench's workload run prints the start and end of its steady part, so
 # the configuration at the start and the counter reads at the end are left
 # out. Each bank is analysed at the specification's 4 mW, less the 2.8 mW
-# that its Liberty clock pin draws at 1 GHz. A register file is analysed at
-# the specification's full 1.5 mW on top of its Liberty power (5.4 mW),
-# which is pessimistic, since the tool takes no zero there. Both are estimates until the power run gives each macro's
-# Liberty power on the workload.
+# that its Liberty clock pin draws at 1 GHz. A register file's Liberty
+# power alone (5.4 mW) is above the specification's 1.5 mW, so it gets a
+# token 0.001 mW on top, since the tool refuses zero. The files are still
+# analysed above the specification, which is pessimistic.
 [power]
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
-macro_mw = { fakeram7_64x256 = 1.2, fakeregfile_64x64 = 1.5 }
+macro_mw = { fakeram7_64x256 = 1.2, fakeregfile_64x64 = 0.001 }
