@@ -42,3 +42,4 @@ signoff: final views
 include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
+include scripts/views.mk

@@ -2,63 +2,243 @@
 Sussexite-AGG integration notes
 =================================
 
-1. Hand-off views
-=================
-
-The block is delivered as one flat hard macro, ``sussexite_agg``. The views
-are built by ``make views`` from the final database and are listed below.
-
-=========================== ====================================================
-View                        File
-=========================== ====================================================
-Layout                      ``build/flow/6_final.gds``
-Abstract                    ``build/views/sussexite_agg.lef``
-Timing model, slow corner   ``build/views/sussexite_agg_slow.lib``
-Timing model, fast corner   ``build/views/sussexite_agg_fast.lib``
-Netlist                     ``build/flow/6_final.v``
-Parasitics                  ``build/flow/6_final.spef``
-Constraints                 ``constraints/func.sdc``, ``shift.sdc``, ``mbist.sdc``
-=========================== ====================================================
-
-Each timing view is written in an OpenROAD session with one corner loaded and
-from constraints without a driving cell on the clock ports, so the fast view
-keeps the fast clock-to-output and the clock port's driver is not counted into
-every arc.
-
-2. Outline and pins
-===================
-
-The block is an L: a bounding box of 1.6 times its height with the northeast
-quarter notched out for the egress traffic manager. The contribution pins are
-in the middle of the west edge on M4 and M6. The result pins face the traffic
-manager on the notch floor on M5 and M7. The time base, ring, clock, reset and
-test pins are on the south edge on M5 and M7. Signals use M1 to M7. M8 and M9
-carry power only, and the top level must not route signals over the block on
-them.
-
-3. Power
+1. Block
 ========
 
-The block is fed from the 50 um bump array above it, VDD and VSS alternating
-in both directions, with the array centred on the block's bounding box. The
-bumps over the notch belong to the neighbour and are not connected. The block's
-own static drop is held to 2.4% of the supply at the peak workload's power,
-which is 3% at 1.25 times that power. The top level's own drop adds to it.
+Sussexite-AGG is delivered to the switch top level as one hard block,
+``sussexite_agg``, an L-shaped ASAP7 layout with ten SRAM macros, clocked
+at 1.0 GHz on ``clk`` and at 250 MHz on ``ring_clk``. Its ports and
+behaviour are defined in the interface specification. The top level places
+it with the egress traffic manager in the notch, feeds it from the bumps
+above it, and connects its streams, time base, ring and test ports.
 
-4. Clocks and resets
-====================
+The block is flat. It holds no partition of its own, so flat timing across
+a hierarchy has nothing to combine inside it, and the top level's flat
+timing reads the block's netlist and parasitics as one more level.
 
-``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Both enter on
-the south edge. Each reset is asserted asynchronously and released inside the
-block, and must be held for the lengths given in the interface specification,
-section 10. A result packet cut by a core reset is not resumed, so the traffic
-manager must drop a partial result packet when the block's core reset is
-asserted.
+Every figure below comes from run ``layout_r2`` (``runs/layout_r2.rst``),
+which is not signed off, and will be replaced by the figures of the run
+that is. The macros have typical-only timing and power views, so every
+timing and IR figure that passes through a macro is an estimate.
 
-5. Test
-=======
+2. Views
+========
 
-Scan has eight chains, seven on ``clk`` and one on ``ring_clk``. Each chain
-inverts. In scan shift ``scan_enable`` and ``test_mode`` are held high and
-both clocks run at 10 ns. Memory BIST is started and read through the ring
-(interface specification, section 9) and must be followed by a core reset.
+The views are written by ``make views`` and ``make final`` into the flow's
+build folder and are listed below. ``make check_views`` reads them as the
+top level would (``scripts/views.mk``). The views handed off now are
+those of run ``layout_r2``, and the results of the checks on them are in
+``runs/views_r2.rst``.
+
+=========================== ==================================== ======================================
+View                        File                                 Made by
+=========================== ==================================== ======================================
+Layout                      ``6_final.gds``                      ``flow/final.tcl``
+Abstract                    ``6_final.lef``                      ``flow/views.tcl``, slow session
+Timing model, slow corner   ``6_final_slow.lib``                 ``flow/views.tcl``, slow session
+Timing model, fast corner   ``6_final_fast.lib``                 ``flow/views.tcl``, fast session
+Netlist                     ``6_final.v``                        ``flow/final.tcl``
+Parasitics                  ``6_final.spef``                     ECO stage extraction
+Constraints                 ``constraints/func.sdc``,            hand-written, one per mode
+                            ``shift.sdc``, ``mbist.sdc``
+=========================== ==================================== ======================================
+
+Each timing model is written in a session with one corner loaded, with
+propagated clocks, the functional constraints, no driver on the inputs and
+no clock source latency. The models therefore cover the functional mode
+only, and the top level times ``shift`` and ``mbist`` on the netlist and
+parasitics. The models' arcs already carry the block's derates, so the top
+level leaves the block cell out of its own derates (``set_timing_derate``
+with 1.0 on the cell). One set of extraction rules serves both corners, so
+the one SPEF file is read for each corner (``read_spef -corner``).
+
+The netlist and SPEF of ``layout_r2`` reproduce the flow's final timing
+exactly. Its timing models do not reproduce the block's port timing within
+10 ps. Each clock-to-output arc has one table, which serves the early path
+as well as the late one, so hold at the block's outputs reads up to
+335.3 ps better through the slow model than in the block, and the setup
+arcs at the inputs are up to 95.0 ps optimistic. Like all of the run's
+timing these differences are estimates, since the macros' timing views are
+typical only. Until the views stage
+writes models that pass ``make check_views``, the top level times the
+block's ports flat, from the netlist and SPEF.
+
+The abstract of ``layout_r2`` has the die's bounding box as its size and
+its obstructions cover that whole box on every layer, the notch included
+(``runs/views_r2.rst``). Until the views stage writes obstructions over
+the L only, the top level cannot place or route in the notch against this
+abstract.
+
+3. Outline and pins
+===================
+
+The die is an L, a bounding box of 307.584 x 192.240 um with the northeast
+corner from x = 153.792 um and y = 96.120 um cut away (44,347.5 um2). The
+notch is left to the egress traffic manager. Coordinates below count from
+the block's southwest corner. The pins of ``layout_r2`` by edge and layer
+are listed below. Every pin is a rectangle 192 nm deep from the edge, 24 nm
+wide on M4 and M5 and 32 nm wide on M6 and M7.
+
+=============== ================================================ ====== ============ ===============================
+Edge            Ports                                            Pins   Layers       Position
+=============== ================================================ ====== ============ ===============================
+West            ``in_valid``, ``in_ready``, ``in_last``,         287    M4 144,      y 81.756 to 110.364 um
+                ``in_job``, ``in_slot``, ``in_contributor``,            M6 143
+                ``in_data``
+South           ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,     68     M5, M7       x 59.292 to 86.096 um
+                ``ring_out_*``
+South           ``scan_enable``, ``test_mode``, ``scan_in``,     18     M5, M7       x 88.476 to 95.312 um
+                ``scan_out``
+South           ``clk``, ``rst_n``, ``time_base``                18     M5, M7       x 128.172 to 140.176 um
+Notch floor     ``out_valid``, ``out_ready``, ``out_last``,      344    M5 172,      x 196.284 to 264.912 um,
+                ``out_correction``, ``out_job``, ``out_slot``,          M7 172       y 96.120 um
+                ``out_count``, ``out_bitmap``, ``out_data``
+=============== ================================================ ====== ============ ===============================
+
+No pin sits on the north edge, the east edge or the notch wall. Signals
+inside the block use M1 to M7, and M8 and M9 carry only the block's supply
+straps, which are its ``VDD`` and ``VSS`` pins. The top level routes no
+signal over the block.
+
+4. Power
+========
+
+The block is fed from a 50 um bump array with 20 um pads, centred on the
+bounding box, VDD and VSS alternating in both directions. Each bump lands
+on the M9 straps of its own net under its pad. The block uses the 18 bumps
+over the L, 9 of each net. The bumps over the notch belong to the
+neighbour and the block leaves them unconnected. The bump centres are
+listed below (``bumps.csv`` of the power grid stage).
+
+===== ================================================================================
+Net   Bumps used by the block (x, y in um)
+===== ================================================================================
+VDD   (28.792, 71.120), (28.792, 171.120), (78.792, 21.120), (78.792, 121.120),
+      (128.792, 71.120), (128.792, 171.120), (178.792, 21.120), (228.792, 71.120),
+      (278.792, 21.120)
+VSS   (28.792, 21.120), (28.792, 121.120), (78.792, 71.120), (78.792, 171.120),
+      (128.792, 21.120), (128.792, 121.120), (178.792, 71.120), (228.792, 21.120),
+      (278.792, 71.120)
+===== ================================================================================
+
+The six bumps over the notch, left to the neighbour, are listed below.
+
+===== ================================================================================
+Net   Bumps over the notch (x, y in um)
+===== ================================================================================
+VDD   (178.792, 121.120), (228.792, 171.120), (278.792, 121.120)
+VSS   (178.792, 171.120), (228.792, 121.120), (278.792, 171.120)
+===== ================================================================================
+
+Sign-off takes each used bump as six supply points on its net's two M9
+straps under the pad, at the pad's centre and 8 um either side
+(``scripts/power_sources.py``, ``signoff/sussexite_agg.power.toml``).
+
+The specification's static IR limit is 3% at 1.25 times the peak workload
+power. The block's share of it is the whole 3%, measured from its bumps to
+its cell rails, and the switch top level must add its own drop ahead of
+the bumps. On ``layout_r2`` the block alone drops 6.61% on VDD and 4.92%
+on VSS at 1.25 times the workload power, both at the register files on the
+west edge (``runs/ir_report_r2.txt``). These figures are an estimate,
+since the macros' power comes from their typical-only views, and the limit
+is not met yet.
+
+5. Clocks
+=========
+
+``clk`` enters on the south edge at x = 128.172 um (M5) and ``ring_clk`` at
+x = 59.292 um (M5). The two clocks are asynchronous. The insertion delay
+from each clock pin to the block's registers, from run ``layout_r2`` on
+extracted parasitics and to be replaced by the signed-off run's, is listed
+below.
+
+============ ======= =========== ========== ========== =========
+Clock        Corner  Registers   Least, ps  Mean, ps   Most, ps
+============ ======= =========== ========== ========== =========
+``clk``      slow    14,551      445.9      550.7      1,041.2
+``clk``      fast    14,551      255.9      337.1      733.1
+``ring_clk`` slow    433         162.5      177.4      184.0
+``ring_clk`` fast    433         93.9       102.2      105.1
+============ ======= =========== ========== ========== =========
+
+The port budgets count from the mean register arrival of their clock, so
+the top level's tree must clock the block's clock pins earlier than the
+top's own registers on the block's ports by the block's mean insertion
+delay at each corner, within the top's own skew budget. The spread of
+``clk`` on ``layout_r2`` (595 ps at the slow corner) is the open clock
+work of the block, and the port registers sit up to 209.7 ps from the
+mean, so these figures will move.
+
+6. Port budgets
+===============
+
+The budgets outside the block are set by the constraints of each mode,
+with every input driven by ``BUFx4_ASAP7_75t_R`` and every output loading
+4 fF. Each budget is the delay outside the block after the mean register
+arrival of its clock, and the minimum is 0 on every port. The maximum
+budgets are listed below.
+
+=========================================== ========= ========== ========== ===========
+Ports                                       Clock     ``func``   ``mbist``  ``shift``
+=========================================== ========= ========== ========== ===========
+``in_*`` inputs, ``out_ready``              clk       450 ps     450 ps     5 ns
+``in_ready``, ``out_*`` outputs             clk       400 ps     400 ps     5 ns
+``time_base``                               clk       500 ps     500 ps     5 ns
+``ring_in_*``, ``ring_out_*``               ring_clk  2 ns       2 ns       5 ns
+``rst_n``, ``scan_in``, ``scan_out`` 0 to 6 clk       500 ps     500 ps     5 ns
+``ring_rst_n``, ``scan_in``, ``scan_out`` 7 ring_clk  2 ns       2 ns       5 ns
+=========================================== ========= ========== ========== ===========
+
+``scan_enable`` and ``test_mode`` have half a ``clk`` period as well, and
+are held by case analysis in every mode.
+
+``clk`` runs at 1.0 ns and ``ring_clk`` at 4.0 ns in ``func`` and
+``mbist``, and both at 10 ns in ``shift``. ``scan_enable`` and
+``test_mode`` are 0 in ``func`` and ``mbist`` and 1 in ``shift``. Paths
+between the clocks are bounded at one ``clk`` period without hold, and
+``rst_n`` to ``ring_clk`` logic at half a ``ring_clk`` period. The
+uncertainty is 30 ps for setup and 8 ps for hold.
+
+7. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released inside
+the block through their own synchronizers. The minimum lengths are 4
+``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for
+``ring_rst_n``, each with its clock running (interface specification,
+section 10). At power-up the top level starts both clocks, asserts both
+resets, holds each for its length and releases them in either order.
+``in_ready`` rises within 64 ``clk`` cycles after ``rst_n`` rises, once
+the core holds its configuration, and a ring frame must start no earlier
+than the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+
+A core reset cuts a result packet, which is not resumed, so the traffic
+manager drops a partial result packet when it asserts the block's core
+reset. A contribution cut by the reset is lost and must be sent again
+whole.
+
+8. Memory BIST and scan
+=======================
+
+Memory BIST is run through the ring with both resets released, at least
+64 ``clk`` cycles after the core reset, since an earlier start may be
+lost. The top level writes 1 to ``BIST_CONTROL`` (address 0x03) and reads
+``BIST_STATUS`` (0x04) until its done bit (bit 1) is set, each by a ring
+frame addressed to the block's node (interface specification, sections 8
+and 9). The passed bit (bit 2) gives the result and bits 4 to 13 name a
+failing macro. The March C- test of the ten macros takes about 650
+``clk`` cycles. In the simulation of ``layout_r2``'s final netlist the
+done bit was read 704 ns after the start frame, with ``BIST_STATUS`` at
+0x006. From the start the block takes no contribution and sends no
+result, so a core reset must follow before traffic.
+
+Scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
+6 are on ``clk`` and hold 2,078 or 2,079 flip-flops each, and chain 7 is
+on ``ring_clk`` and holds 429 (``layout_r2``). Each chain inverts. For
+shift the top level holds ``test_mode`` and ``scan_enable`` at 1 and runs
+both clocks at 10 ns, for 2,079 cycles to load or unload every chain.
+``test_mode`` bypasses the reset synchronizers, so the reset pins act
+directly and must be held inactive during shift. For capture,
+``scan_enable`` falls to 0 with ``test_mode`` still at 1. No capture mode
+is timed by the block's constraints, so the capture pulse is given at the
+shift period.
