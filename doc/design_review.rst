@@ -134,3 +134,288 @@ Bench runs are named by their ``+test`` value in ``design.json``.
        alone. The released bitmap is copied into flip-flops at the grant and
        used only for the duplicate check.
      - ``deadline`` run (correction headers), reference model test.
+
+
+2. Clock structure
+==================
+
+The clock structure of section 8 of the plan was reviewed a second time,
+from the requirements and the plan alone, by a reviewer who had no part in
+it, working concrete cases at the slow, typical and fast corners. The
+figures below are the review's own estimates, worked from the kit's LVT
+Liberty and its M4 to M7 wire RC, with an 80 um trunk, arms of 100, 60, 40,
+25 and 15 um, and leaves of 30 sinks. With these, an ungated register sits
+373 ps from the ``clk`` pin at the slow corner and 231 ps at the fast
+corner, 52 ps of it wire. Cell delay scales by about 0.5 from slow to fast,
+while wire delay stays the same, since the kit has one RC corner, so the
+fast skew of two sinks balanced at the slow corner is about 0.55 times the
+slow skew plus 0.45 times the difference in their wire delay.
+
+Run ``layout_r3`` was built before these findings. Of the fixes, only the
+BUFx12 at each macro's clock pins (row 11) is in it, at the global route
+stage. Every other row stays open, and the run's clock figures (global
+route and extracted, ``runs/layout_r3.rst``) are the test of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 1
+     - The 600 ps insertion-delay bound does not fit the result ports. With
+       400 ps of output delay and 30 ps of uncertainty, 570 ps is available
+       from the ``clk`` pin to an ``out_*`` pin at slow. A tree at 600 ps
+       leaves -30 ps before the output register's clock-to-Q (76 ps for
+       SDFHx1 at slow) and the header multiplexer. The estimated 373 ps
+       (392 ps with the late derate) leaves about 100 ps, so the tree would
+       pass, but the bound itself is wrong.
+     - serious
+     - Derive the bound from the port budget: 570 - 85 (clock-to-Q into
+       the port load) - 45 (multiplexer and wire to the pin), divided by
+       1.05, gives 420 ps slow at the result-port registers. Put this
+       figure in the tree table.
+     - Sign-off port budget on ``out_*`` at slow; latency report of the
+       ``out_*`` registers after CTS and at global route.
+   * - 2
+     - The fast skew is not controlled, because chains are sized at slow
+       only. A leaf hung from a net two levels up through a 150 um M5
+       stub (38 ps of extra wire, two BUFx12 removed) is +1 ps at slow but
+       +23 ps at fast. A chain on a branch makes up for wire with cell
+       delay, so it adds 0.45 x (wire difference) at fast. The fast-to-slow
+       ratio is about 0.55 for cell skew. For wire made up by cells it has
+       no bound (0 ps slow, 23 ps fast). A tree at the table's 100 ps slow
+       skew whose late sinks are the wire-heavy ones reaches
+       55 + 17 = 72 ps at fast, against 50. The 50 ps fast figure holds
+       only if the slow skew stays under about 60 ps.
+     - serious
+     - Pick each chain length against both corners: minimise the larger of
+       (slow error / 100) and (fast error / 50). Where branches differ by
+       more than 20 ps of wire, make up the difference with wire (matched
+       arm lengths), not with cells. Tighten the slow register-skew limit
+       to 60 ps.
+     - Skew report at SS and FF after each of the three balance steps;
+       sign-off skew at both corners.
+   * - 3
+     - The delay-chain step is wrong and too coarse. A BUFx4 driving the
+       next BUFx4 takes 34 ps at slow (27 ps typical, 17 ps fast), so the
+       plan's "about 18 ps" is the fast figure. A chain sized with 18 ps
+       overshoots by a factor of two. A 34 ps step cannot put every branch
+       inside the 30 ps window (+-15 ps). A branch 16 to 19 ps early is
+       still outside with 0 stages and again outside with 1 stage. The p90
+       target also gives nearly every branch a chain, which lengthens
+       insertion delay and the part of the path that OCV applies to.
+     - serious
+     - Size chains with the slow Liberty delay. Add finer steps: BUFx2
+       stages (25 ps slow) mixed with BUFx4 give 9 ps resolution, and
+       resizing the branch's own buffer (BUFx12 to BUFx8, +5 ps slow)
+       trims the rest. Balance to the median of the branches plus a
+       margin rather than to p90.
+     - Balance log with each branch's remaining error at SS and FF; CTS
+       skew report.
+   * - 4
+     - One slow trim cannot hold a bank's clock lead inside its bounds.
+       For a bank of pair 3 (southeast corner), fed 40 um from the
+       level-1 net while its slice registers sit two levels lower behind
+       ICGx4 and two BUFx12, the untrimmed lead is 115 ps slow / 69 ps
+       fast. One BUFx4 stage gives 80 / 51 ps. The aim of 95 ps cannot be
+       set, and with OCV the fast lead of 80 / 51 is 40 ps, with no margin.
+       A bank whose suitable net is 120 um from its clock pin (wire
+       difference -8 ps) gets 90 / 42.5 ps, or 30 ps with OCV, and no
+       number of stages meets both bounds. Fast lead is about 0.5 x slow
+       lead + 0.5 x (register wire - macro feed wire).
+     - serious
+     - The real slow bound is set by macro-output hold: 196 ps early
+       clock-to-output must cover lead + about 5 ps register hold + 8 ps
+       uncertainty + OCV, which allows about 160 ps. Raise the slow bound
+       to 150 ps and aim at 120 ps. That gives fast lead of about
+       60 + 0.5 x (wire difference), which is 50 ps or more for wire
+       differences down to -20 ps. This costs 25 ps of setup on the paths
+       into the banks. Feed each macro buffer from the net with the
+       shortest wire to its pin, trim with the steps of finding 3, and
+       check both corners with OCV at each trim.
+     - Lead report for each macro at SS and FF with OCV after each balance
+       step; sign-off hold at macro inputs at FF and at macro outputs at
+       SS.
+   * - 5
+     - The register-file lead is defined over all ``clk`` registers, whose
+       spread the plan allows up to 100 ps at slow. Take a file on the
+       west edge fed 80 um from the west level-1 net (wire difference
+       +22 ps). To keep 40 ps fast after OCV it needs about 78 ps slow
+       over the earliest register. It can then lead the latest register
+       by 110 ps or less only if the block's register skew is 32 ps or
+       less at slow. The steps available are 106 / 72 ps (one stage) and
+       73 / 55 ps (two stages, 39 ps fast with OCV).
+     - serious
+     - Define the lead against the registers that exchange data with the
+       files (the slot tracker's read and commit stages, the BIST
+       compare). Place those registers with the files under one upper net,
+       and check the lead only against them.
+     - Lead report for each macro against its named register set;
+       sign-off hold at FF and SS.
+   * - 6
+     - Port-register skew is left to chance. The ``in_*`` registers (west
+       edge, y near 95 um) and the ``out_*`` registers (notch floor, up to
+       x near 300 um) share only the trunk. Balancing brings branch medians
+       within +-15 ps of p90 at slow only. Late branches are fixed by
+       rehanging them, and any late branch with no earlier net within
+       150 um is left as it is. The east end of the notch floor is 186 um
+       from the centre against 143 um for the inputs, so the outputs are
+       the branches that get rehung. With outputs at +15 ps slow on a
+       rehung stub and inputs at -15 ps with no stub, 350 outputs and 300
+       inputs, the inputs sit 21 ps from the port mean at fast. A leaf net
+       with 8 ps from its nearest to its farthest sink takes them to
+       29 ps, against 25. The common p90 target is the only thing that
+       holds them together. Nothing bounds the fast corner, the late 10%
+       of branches, or where a register sits on its leaf net.
+     - serious
+     - Balance the port-register branches as one group: a target at their
+       own mean, +-8 ps at slow, chains only (no rehanging, no cloned gate
+       between them), and a check at fast in every balance step.
+     - Sign-off port-register skew at both corners; report of port
+       registers against their mean after CTS and at global route.
+   * - 7
+     - The cloning rule fails for small scattered groups. Eight or fewer
+       registers are never split, so eight registers spread over 200 um
+       (for example flip-flops pulled toward loads in two places) stay one
+       group. The ICGx4 at the centre of their box, which may fall over a
+       macro or channel, drives two 100 um arms. The slew is 84 ps typical
+       (122 ps slow) against 60 ps, and 20 ps of near-to-far skew inside
+       the branch stays, because balancing works on the branch median.
+       "Within about 30 um" holds only for groups that kept splitting.
+       Halving the box, not the count, can also leave a clone for a single
+       register.
+     - serious
+     - Apply the 60 um half-perimeter bound to every group. If eight or
+       fewer registers are spread over more than 60 um, give them a
+       flip-flop enable instead of a gate (as the plan already does for
+       the output register), or put a BUFx12 below the gate at each
+       sub-cluster. Do not clone for fewer than four registers.
+     - Check script on the clone groups after CTS (count, half perimeter,
+       distance from gate to register); sign-off slew at typical.
+   * - 8
+     - Clock-gate enables lose time to the gate's earlier clock. A gate at
+       level 4 is clocked 152 ps before the ungated launching registers at
+       slow (87 ps fast), and ICGx4 needs 50 to 57 ps of enable setup at
+       slow (25 ps for an SDFH D pin). An enable path therefore has about
+       1000 - 30 - 152 - 55 - 76 = 687 ps at slow, against about 870 ps
+       for a register-to-register path. A clone at its group centre in the
+       pair 3 channel is about 300 um of wire from logic on the west edge
+       (about 180 ps buffered at slow), which leaves about 500 ps. A late
+       gate that is rehung one level up loses another 45 ps.
+     - minor
+     - Register each slice's gate enables inside the slice, one cycle
+       early, so that the enable net only spans the clones. Balance a late
+       gate by delaying the others rather than by rehanging it.
+     - Setup at slow on every ICG enable pin, for each clone, at global
+       route and sign-off.
+   * - 9
+     - Scan links between branches are not limited to "about thirty".
+       Chains are stitched after global placement by the 30 original
+       gates, in location order. CTS then makes about 500 leaves (14,862
+       flip-flops at about 30 a leaf) and the clones, so several hundred
+       links cross from one branch to another. A direct QN-to-SI link
+       holds at fast only if the capturing clock is no more than about
+       25 ps later than the launching one (40 ps clock-to-Q - 6.6 ps SI
+       hold - 8 ps uncertainty), or about 18 ps with OCV. A rehung branch
+       balanced at slow is 23 ps late at fast, and the table allows 50 ps.
+     - serious
+     - Re-stitch the chains after CTS, ordered by leaf buffer and clone,
+       with leaves under one parent next to each other. Put a DLLx1
+       lock-up latch on every link between different gates or clones.
+       Report the links whose fast skew is over 15 ps.
+     - Sign-off hold in scan-shift mode at FF; scan-shift simulation
+       through every chain.
+   * - 10
+     - The 150 um repeater spacing is the resizer's break-even length for
+       delay (``find_buffer_max_wire_length``), not a slew limit. At the
+       end of 150 um driven by a BUFx12, the slew at typical is 79 ps on
+       M5, 90 ps on M4, 54 ps on M6 and 48 ps on M7, against the sign-off
+       clock-pin limit of 60 ps. On M5 the wire alone gives
+       0.9 RC = 67 ps. Rehang stubs of 150 um do the same, and they also
+       load the upper net. One stub on a level-1 net (two 100 um arms)
+       raises its load from 37 fF to 64 fF, its driver slew from 33 ps to
+       51 ps typical and the stub end to 91 ps typical. Two stubs put the
+       driver at 70 ps. Each stub also delays the net's other subtrees by
+       10 ps at slow.
+     - serious
+     - Place a repeater every 110 um on M4 and M5, or route the upper
+       levels on M6 and M7 at 150 um. Rehang only within 80 um, with one
+       stub per net, or through a repeater.
+     - Slew check at typical on every clock-network pin after CTS and at
+       sign-off.
+   * - 11
+     - The macro buffers fail the slew limit. The register file's BUFx4
+       drives ``rclk`` and ``wclk`` (2 x 25 fF in the kit's model) at
+       102 ps typical (155 ps slow). A bank's BUFx4 on one 25 fF pin
+       reaches 54 ps typical, with 6 ps of margin. BUFx12 leaves with
+       30-sink clusters reach 27 ps typical and pass up to about 75 fF of
+       leaf load, but the plan sets no leaf-load bound. An ICGx4 reaches
+       60 ps typical at about 30 fF.
+     - serious
+     - Use a BUFx12 for each register file (43 ps typical at 50 fF,
+       44 ps less delay at slow) and re-derive its lead. Bound leaf nets at
+       50 fF and gate outputs at 25 fF.
+     - Sign-off slew at typical.
+   * - 12
+     - The non-default rule covers the root nets only. The upper arms
+       (levels 1 to 3, 60 to 150 um) run at default spacing on M4 to M7,
+       including where the requirements put two 256-bit buses at the inner
+       corner. Coupling to a switching bus can shift the wire part of a
+       segment (41 ps for 150 um on M5) by tens of percent. Neither the
+       single RC corner nor sign-off, which has no crosstalk analysis, sees
+       this.
+     - minor
+     - Apply double spacing to every net above the leaf level (about
+       0.9 mm of wire for levels 0 to 3, so few tracks), or shield these
+       nets where they cross the buses.
+     - Not covered by sign-off. Report of the rule on the routed clock
+       nets.
+   * - 13
+     - Balancing three times with chains only cannot follow the layer
+       change. Wire is estimated on M5 (19.3 ohm/um) but routed on M4 to
+       M7. A 150 um stub has 41 ps of wire delay on M5, 47 ps on M4, 26 ps
+       on M6 and 23 ps on M7, so it moves by 15 to 18 ps (the whole
+       window) between steps 1 and 2. A stub that ends up on M7 turns
+       18 ps early, and one 34 ps stage makes it 16 ps late. A branch that
+       turns late can only be met by delaying all the others.
+     - minor
+     - Assign clock layers by level (upper levels on M6 and M7, leaves on
+       M4 and M5) and estimate each level with its own layer's RC. Allow
+       rehanging and resizing in step 2, and re-extract after the chain
+       ECO.
+     - Skew at SS and FF after each balance step, recorded in ``runs/``.
+   * - 14
+     - The tree may not branch where the plan assumes. An H-tree builder
+       normally centres on the bounding box of the sinks, (152.064,
+       95.04) um, which is the notch's inner corner, where the requirements
+       expect congestion. The plan does not say how it puts the first
+       branch point at (128, 80) instead. Even from (128, 80), the east arm
+       is 176 um against 128 um to the west: about 20 ps more wire at the
+       top level. Chains on the west side make up for it with cell delay,
+       which gives 9 ps of skew at fast.
+     - minor
+     - State how the first branch point is fixed (build the top levels by
+       script and let the builder start below them), and give the arm
+       lengths.
+     - CTS report of the first branch point and arm lengths.
+   * - 15
+     - The gate cells are named two ways. The ``clock_gate`` wrapper uses
+       ``ICGx1_ASAP7_75t_R``, while the tree uses ICGx4 in LVT. No step
+       says where the swap happens, or that clones copy the ICGx4 and not
+       the ICGx1 (90 ps to 32 registers, from the plan's own trial).
+     - minor
+     - Name the step that resizes gates and clones to ICGx4 LVT.
+     - Netlist check after CTS that no ICGx1 is left on ``clk``.
+   * - 16
+     - The ``ring_clk`` tree is not described: no root, levels, insertion
+       delay, skew or slew. Sign-off still checks slew, hold and the ring
+       scan chain on that clock.
+     - minor
+     - Add a short ``ring_clk`` subsection with the ring registers'
+       location near the south-edge ring pins and a one- or two-level
+       tree.
+     - Sign-off timing and slew on ``ring_clk`` at both corners.

@@ -297,25 +297,71 @@ enable on ``scan_enable``. The accumulate slices, the release registers, the
 packet buffer and the multiply lanes are gated, since each works one cycle in
 four or only during a release.
 
-The tree is built with level balancing, and every leaf buffer and clock gate
-is then brought to within 15 ps of a common target at the slow corner, the
-90th percentile of the ``clk`` registers' arrivals. An early branch gets a
-chain of delay buffers at its clock input, and a late one is hung on an
-earlier tree net near it. Without this, the gated branches of run layout_r1
-differed by 140 ps and hold repair needed 13,185 buffers. Clock wires get
-repeaters every 150 um, the spacing below which repeaters add delay.
+The ``clk`` tree is laid out as follows. Each figure is at the slow corner
+unless a corner is named.
 
-The macro clock pins arrive early, by at least 40 ps at the fast corner and
-by at most 110 ps at the slow corner. The typical-only macro view asks 55 ps
-of hold with the 10% derate and 8 ps of uncertainty, while a launching
-flip-flop gives about 30 ps at the fast corner, so the lead covers the
-difference. The macros' clock to output (218 ps, 196 ps with the early
-derate) does not change with the corner, while the lead grows with the tree
-at the slow corner, so a larger lead would need a hold buffer on every
-output bit. In the first clock tree trial of run layout_r2, with the lead
-between 72 ps fast and 200 ps slow, 3,766 of the 11,990 hold buffers sat
-behind the banks' outputs. Hold buffers at the macro inputs are the
-fallback, with room for them in the 30 um channels.
+* Trunk. The ``clk`` pin stands on the south edge at x = 128.2 um, directly
+  below the L's centre of area at (128, 80) um. The tree builder grows an
+  H-tree from a BUFx12 root at the pin, so the trunk runs north to the
+  centre and branches from there.
+* Levels and buffers. Every tree buffer is a BUFx12 in LVT. The ungated
+  registers sit six or seven levels below the root, and the clock gates
+  three or four, with one or two levels below each gate. Clock wires are
+  estimated on M5 (19 ohm/um) and routed on M4 to M7. The root nets of the
+  ungated trunk keep the tree builder's non-default rule (double spacing)
+  through routing. The gates' root nets, under 30 um long, lose it before
+  global routing, because the router drops a rule wherever overflow stays
+  and then repeats all its congestion iterations (GRT-0273).
+* Repeaters. A clock wire gets a repeater every 150 um, the spacing under
+  which repair reports that BUFx12 repeaters on M5 add delay (RSZ-0065,
+  151 um).
+* Clock gates. Each gate's registers are split into groups of at most 128
+  within 60 um (half perimeter), by halving the longer side of their box.
+  Every group beyond the first gets a clone of the gate, with the same
+  enable and test enable, and each gate stands at its group's centre. The
+  gates are ICGx4 in LVT, since an ICGx1 took 90 ps from its clock to 32
+  registers in a trial. A gate stands within about 30 um of its registers,
+  except in groups of eight or fewer, which are not split further, so no
+  leaf net of the upper tree has to reach a distant gate.
+* Branch balance. Every leaf buffer and every clock gate is a branch. Each
+  is brought within 15 ps of the 75th percentile of the branches' median
+  arrivals, by a chain of BUFx4 delay buffers at its input, or, when it is
+  late, by hanging it on an earlier upper tree net within 150 um. With the
+  x4 gates the branches' medians lie within 90 ps of each other before the
+  balance, and a higher target would only add insertion delay. The balance is done three times,
+  on placement estimates after the tree, on global route parasitics before
+  detailed routing, and on extracted parasitics in the ECO, and only the
+  delay chains change after the first.
+* Macro clocks. Each macro has a BUFx12 at its clock pins, fed from an
+  upper tree net, never from a leaf net or a delay chain, chosen by its
+  slow arrival. Its lead over the registers it exchanges data with (its own
+  pair's registers for a bank, all ``clk`` registers for a register file)
+  must be at least 40 ps at the fast corner and at most 110 ps at the slow
+  corner, aiming at 95 ps. A delay chain at the macro buffer's input trims
+  the lead in each of the three balance steps.
+
+The tree must give the figures below on global route parasitics before
+detailed routing starts, and on extracted parasitics at sign-off.
+
+================================ ===================== =====================
+Figure                           Slow corner           Fast corner
+================================ ===================== =====================
+Insertion delay, ``clk``         at most 600 ps        no bound
+Register skew, ``clk``           at most 100 ps        at most 50 ps
+Port registers from their mean   at most 50 ps         at most 25 ps
+Macro clock lead                 at most 110 ps        at least 40 ps
+================================ ===================== =====================
+
+The macros' clock pins must lead because the typical-only macro view asks
+55 ps of hold with the 10% derate and 8 ps of uncertainty, while a
+launching flip-flop gives about 30 ps at the fast corner. The macros' clock
+to output (218 ps, 196 ps with the early derate) does not change with the
+corner, while the lead grows with the tree at the slow corner, so a larger
+lead would need a hold buffer on every output bit. In the first clock tree
+trial of run layout_r2, with the lead between 72 ps fast and 200 ps slow,
+3,766 of the 11,990 hold buffers sat behind the banks' outputs. Hold
+buffers at the macro inputs are the fallback, with room for them in the
+30 um channels.
 
 9. Test
 =======

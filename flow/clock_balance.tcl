@@ -1,7 +1,7 @@
 # ============================================================================
 # clock_balance.tcl : clock branches, their arrivals and delay chains
 # ============================================================================
-# Sourced by the clock tree and ECO stages, which set block, db,
+# Sourced by the clock tree, global route and ECO stages, which set block, db,
 # balance_index and branch_registers. rebuild_chain adds the nets it
 # changes to balance_touched.
 set balance_touched {}
@@ -142,3 +142,111 @@ proc rebuild_chain {iterm source length} {
   lappend balance_touched [$source getName]
 }
 
+proc register_median {pattern property} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
+    if {[string match $pattern [string map {\\ ""} [get_full_name [$pin instance]]]]} {
+      lappend arrivals [get_property $pin $property]
+    }
+  }
+  return [median $arrivals]
+}
+
+proc reference_pattern {macro} {
+  if {[regexp {^u_slice\[(\d)\]\.u_pair\.} [string map {\\ ""} $macro] -> pair]} {
+    return "u_slice\\\[$pair\\\].u_pair.*"
+  }
+  return *
+}
+
+proc macro_arrival {macro property} {
+  set arrival 0.0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "name =~ *clk"] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getName] eq $macro} {
+      set arrival [expr {max($arrival, [get_property $pin $property])}]
+    }
+  }
+  return $arrival
+}
+
+# Delay of one chain stage at a corner, from the chains in the tree
+proc chain_stage_delay {property default} {
+  global block
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[is_delay_buffer $inst]} {
+      lappend delays [expr {[get_property [sta_pin $inst Y] $property] -
+                            [get_property [sta_pin $inst A] $property]}]
+    }
+  }
+  return [expr {[llength $delays] ? [median $delays] : $default}]
+}
+
+# Chain lengths that bring each branch within window of the median of the
+# branches' medians, as {iterm length} pairs
+proc balance_chain_changes {window stage_delay} {
+  lassign [clock_branches] taps branches
+  set medians {}
+  dict for {name branch} $branches {
+    dict set medians $name [median_arrival [lindex $branch 2]]
+  }
+  set target  [median [dict values $medians]]
+  set changes {}
+  set late    0
+  dict for {name branch} $branches {
+    lassign $branch inst pin registers
+    set error [expr {[dict get $medians $name] - $target}]
+    if {abs($error) <= $window} continue
+    set iterm  [$inst findITerm $pin]
+    set length [chain_length $iterm]
+    set steps  [expr {int(-$error / $stage_delay + ($error < 0 ? -0.5 : 0.5))}]
+    if {$length + $steps < 0} { incr late }
+    set wanted [expr {max(0, $length + $steps)}]
+    if {$wanted != $length} { lappend changes [list $iterm $wanted] }
+  }
+  puts [format "clock balance: target %.1f ps, stage %.1f ps, %d of %d branches to change, %d late without a chain" \
+    $target $stage_delay [llength $changes] [dict size $branches] $late]
+  return $changes
+}
+
+# Chain lengths at the macros' clock buffers that bring the slow lead under
+# its bound while the fast lead keeps its floor
+proc macro_chain_changes {fast_min slow_max slow_goal} {
+  global block
+  set slow_stage [chain_stage_delay arrival_max_rise 18.0]
+  set fast_stage [chain_stage_delay arrival_min_rise 11.0]
+  set changes {}
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set macro [[$iterm getInst] getName] }
+    }
+    set pattern   [reference_pattern $macro]
+    set fast_lead [expr {[register_median $pattern arrival_min_rise] - [macro_arrival $macro arrival_min_rise]}]
+    set slow_lead [expr {[register_median $pattern arrival_max_rise] - [macro_arrival $macro arrival_max_rise]}]
+    set iterm  [$inst findITerm A]
+    set length [chain_length $iterm]
+    set steps  0
+    if {$slow_lead > $slow_max} {
+      set steps [expr {int(ceil(($slow_lead - $slow_goal) / $slow_stage))}]
+      while {$steps > 0 && $fast_lead - $steps * $fast_stage < $fast_min} { incr steps -1 }
+    } elseif {$fast_lead < $fast_min} {
+      set steps [expr {-min($length, int(ceil(($fast_min - $fast_lead) / $fast_stage)))}]
+    }
+    puts [format "macro lead %-44s fast %6.1f slow %6.1f chain %d%+d" $macro $fast_lead $slow_lead $length $steps]
+    if {$steps != 0} { lappend changes [list $iterm [expr {$length + $steps}]] }
+  }
+  return $changes
+}
+
+# Numbering of new delay buffers after the highest one in the database
+proc init_balance_index {} {
+  global block balance_index
+  set balance_index 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_balance_delay_(\d+)$} [$inst getName] -> index]} {
+      set balance_index [expr {max($balance_index, $index + 1)}]
+    }
+  }
+}

@@ -26,6 +26,11 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] clock_gates.tcl]
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # Clock wires are estimated from M5, the layer the trunks use, in place of
@@ -41,6 +46,7 @@ clock_tree_synthesis \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -balance_levels \
+  -apply_ndr root_only \
   -repair_clock_nets
 
 set ::clock_tree_built 1
@@ -66,21 +72,30 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 
 set balance_window   15.0
 set balance_delay    18.0
-set balance_distance 80.0
+set balance_distance 150.0
 set balance_index    0
 set db               [ord::get_db]
 
 set branch_registers {}
-# The target is the 90th percentile of the clk registers' arrivals, so most
-# branches are brought to it by delay alone. With the median as the target
-# in a trial on run layout_r1's tree, 159 of 262 branches outside the window
-# were late and found no earlier tap within 80 um.
-set arrivals {}
-foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
-  lappend arrivals [get_property $pin arrival_max_rise]
+# The target is a percentile of the branches' median arrivals. The 90th
+# percentile of the registers (run layout_r2) brought most branches up by
+# delay alone but raised the insertion delay, and with it the OCV on every
+# path. With the clock gates at their groups the branches lie closer, so a
+# lower percentile serves, and late branches move to earlier taps.
+set target_percentile [expr {[info exists ::env(FLOW_CLOCK_TARGET)] ? $::env(FLOW_CLOCK_TARGET) : 0.75}]
+lassign [clock_branches] taps branches
+set branch_medians {}
+dict for {name branch} $branches {
+  lappend branch_medians [median_arrival [lindex $branch 2]]
 }
-set arrivals [lsort -real $arrivals]
-set balance_target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+set branch_medians [lsort -real $branch_medians]
+set count [llength $branch_medians]
+set spread {}
+foreach fraction {0.0 0.1 0.25 0.5 0.75 0.9 1.0} {
+  lappend spread [format %.0f [lindex $branch_medians [expr {min($count - 1, int($fraction * $count))}]]]
+}
+puts "branch medians before balance, $count branches, 0/10/25/50/75/90/100%: $spread ps"
+set balance_target [lindex $branch_medians [expr {min($count - 1, int($target_percentile * $count))}]]
 puts [format "branch balance: target %.1f ps, window %.1f ps" $balance_target $balance_window]
 
 for {set round 1} {$round <= 5} {incr round} {
@@ -204,37 +219,16 @@ estimate_parasitics -placement
 # below which repair warns that repeaters add delay (RSZ-0065). At 60 um,
 # in run layout_r1, four repeaters on one 190 um branch made the egress
 # output register 115 ps late.
+# Taps are chosen for a slow lead of about 125 ps, so that the fast floor
+# holds, and a delay chain at each macro buffer then trims the slow lead
+# to its bound. Taps lie a tree level apart (60 to 80 ps), too coarse to
+# meet both bounds by the tap alone.
 set fast_lead_min  42.0
 set slow_lead_max  110.0
 set slow_lead_goal 95.0
+set tap_lead_goal  125.0
+set tap_lead_max   160.0
 
-
-proc register_median {pattern property} {
-  set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == CLK"] {
-    if {[string match $pattern [string map {\\ ""} [get_full_name [$pin instance]]]]} {
-      lappend arrivals [get_property $pin $property]
-    }
-  }
-  return [median $arrivals]
-}
-
-proc reference_pattern {macro} {
-  if {[regexp {^u_slice\[(\d)\]\.u_pair\.} [string map {\\ ""} $macro] -> pair]} {
-    return "u_slice\\\[$pair\\\].u_pair.*"
-  }
-  return *
-}
-
-proc macro_arrival {macro property} {
-  set arrival 0.0
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "name =~ *clk"] {
-    if {[[sta::sta_to_db_inst [$pin instance]] getName] eq $macro} {
-      set arrival [expr {max($arrival, [get_property $pin $property])}]
-    }
-  }
-  return $arrival
-}
 
 # Macro clock root
 set clk_net  [[$block findBTerm clk] getNet]
@@ -247,21 +241,15 @@ $root_net setSigType CLOCK
 $root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 1000}]
 $root setPlacementStatus PLACED
 
-# Ungated tree nets, from the clk port down through buffers only
+# Taps are the upper tree nets, which drive only buffers and clock gates.
+# In run layout_r2 macro buffers hung on leaf nets up to 130 um away, which
+# the branch balance then took for taps, and routed they arrived 95 ps late.
+lassign [clock_branches] macro_taps branches
 set tree_nets {}
-set pending   [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-  set net     [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    lappend pending $output
-    lassign [$inst getLocation] x y
-    lappend tree_nets [list $output [$inst getName] $x $y]
-  }
+foreach tap $macro_taps {
+  lassign $tap tap_net tap_pin x y
+  if {[string match clock_balance_net_* [$tap_net getName]]} continue
+  lappend tree_nets [list $tap_net $tap_pin $x $y]
 }
 
 # One buffer per macro, at its clock pins
@@ -285,12 +273,6 @@ foreach iterm $macro_clock_pins {
 }
 detailed_placement
 
-# Buffer outputs by odb instance, for their arrival times
-set buffer_output {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ BUF*" *] -filter "direction == output"] {
-  dict set buffer_output [[sta::sta_to_db_inst [$pin instance]] getName] $pin
-}
-
 set reference {}
 dict for {name entry} $macro_buffers {
   set pattern [reference_pattern $name]
@@ -303,12 +285,12 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign $entry buffer net extra
     lassign [dict get $reference $name] reference_fast reference_slow
     lassign [$buffer getLocation] bx by
-    set need [expr {$reference_slow - $slow_lead_goal - $extra}]
+    set need [expr {$reference_slow - $tap_lead_goal - $extra}]
     set best ""
     set best_cost 1e30
     foreach tap $tree_nets {
-      lassign $tap tap_net driver x y
-      set arrival [get_property [dict get $buffer_output $driver] arrival_max_rise]
+      lassign $tap tap_net tap_pin x y
+      set arrival [get_property $tap_pin arrival_max_rise]
       if {$arrival > $need} continue
       # 1 ps of surplus lead is worth 1 um of clock wire
       set cost [expr {$need - $arrival + (abs($x - $bx) + abs($y - $by)) / 1000.0}]
@@ -332,13 +314,24 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$fast_lead < $fast_lead_min} {
       dict set macro_buffers $name [list $buffer $net [expr {$extra + 2.2 * ($fast_lead_min - $fast_lead) + 5.0}]]
       incr outside
-    } elseif {$slow_lead > $slow_lead_max} {
-      dict set macro_buffers $name [list $buffer $net [expr {$extra - ($slow_lead - $slow_lead_goal)}]]
+    } elseif {$slow_lead > $tap_lead_max} {
+      dict set macro_buffers $name [list $buffer $net [expr {$extra - ($slow_lead - $tap_lead_goal)}]]
       incr outside
     }
   }
-  puts "macro clocks, round $round: $outside macros outside the lead window"
+  puts "macro clocks, round $round: $outside macros outside the tap window"
   if {!$outside} break
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set changes [macro_chain_changes $fast_lead_min $slow_lead_max $slow_lead_goal]
+  puts "macro clock chains, round $round: [llength $changes] changed"
+  if {![llength $changes]} break
+  foreach change $changes {
+    lassign $change iterm wanted
+    rebuild_chain $iterm "" $wanted
+  }
+  estimate_parasitics -placement
 }
 detailed_placement
 estimate_parasitics -placement

@@ -5,16 +5,16 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
 
-set figures [open $build_dir/5_1_global_route.txt]
+set figures [open $build_dir/5_1_repair.txt]
 if {![regexp {overflow\s+(\d+)} [read $figures] -> overflow]} {
-  error "no overflow figure in 5_1_global_route.txt"
+  error "no overflow figure in 5_1_repair.txt"
 }
 close $figures
 if {$overflow > 0 && !([info exists ::env(FLOW_ALLOW_OVERFLOW)] && $::env(FLOW_ALLOW_OVERFLOW))} {
   error "global route left $overflow overflow; detailed routing is not started"
 }
 
-load_stage 5_1_global_route
+load_stage 5_1_repair
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -110,55 +110,16 @@ set skip [expr {[info exists ::env(FLOW_ECO_SKIP)] && $::env(FLOW_ECO_SKIP)}]
 # ----------------------------------------------------------------------------
 # Clock branches on extracted parasitics
 # ----------------------------------------------------------------------------
-# The tree stage balanced the branches on placement parasitics, with clock
-# wires estimated on M5. Routed clock wires came out longer on some
-# branches (run layout_r2), so each branch's delay chain is lengthened or
-# shortened once more against the extracted arrivals, with the stage delay
-# that the chains now show. A late branch without a chain is left to hold
-# repair.
+# The global route stage balanced the branches on its own parasitics.
+# Each branch's delay chain, and each macro's, is set once more against
+# the extracted arrivals, with the stage delay that the chains now show. A
+# late branch without a chain is left to hold repair.
 set branch_registers {}
-set balance_window   15.0
-set balance_index    0
 set db               [ord::get_db]
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_balance_delay_(\d+)$} [$inst getName] -> index]} {
-    set balance_index [expr {max($balance_index, $index + 1)}]
-  }
-}
-
-set stage_delays {}
-foreach inst [$block getInsts] {
-  if {[is_delay_buffer $inst]} {
-    lappend stage_delays [expr {[get_property [sta_pin $inst Y] arrival_max_rise] -
-                                [get_property [sta_pin $inst A] arrival_max_rise]}]
-  }
-}
-set balance_delay [expr {[llength $stage_delays] ? [median $stage_delays] : 18.0}]
-
-# The target is the median of the branches' medians, which asks the least
-# change of the chains in all. The tree stage's 90th percentile of the
-# registers, on global route parasitics of run layout_r2, lay 250 ps above
-# most branches, behind a few late ones, and would have lengthened 358 of
-# 363 chains.
-lassign [clock_branches] taps branches
-set branch_medians {}
-dict for {name branch} $branches {
-  dict set branch_medians $name [median_arrival [lindex $branch 2]]
-}
-set balance_target [median [dict values $branch_medians]]
-
-set chain_changes {}
-dict for {name branch} $branches {
-  lassign $branch inst pin registers
-  set error [expr {[dict get $branch_medians $name] - $balance_target}]
-  if {abs($error) <= $balance_window} continue
-  set iterm  [$inst findITerm $pin]
-  set length [chain_length $iterm]
-  set wanted [expr {max(0, $length + int(-$error / $balance_delay + ($error < 0 ? -0.5 : 0.5)))}]
-  if {$wanted != $length} { lappend chain_changes [list $iterm $wanted] }
-}
-puts [format "eco clock: target %.1f ps, stage delay %.1f ps, %d of %d branches to change" \
-  $balance_target $balance_delay [llength $chain_changes] [dict size $branches]]
+init_balance_index
+set chain_changes [concat \
+  [balance_chain_changes 15.0 [chain_stage_delay arrival_max_rise 18.0]] \
+  [macro_chain_changes 40.0 110.0 95.0]]
 
 if {!$skip && [llength $chain_changes]} {
   eco_round clock {
@@ -176,14 +137,15 @@ set_case_analysis 0 [get_ports scan_enable]
 set setup_slack [worst_slack -max]
 unset_case_analysis [get_ports scan_enable]
 set hold_slack  [worst_slack -min]
-puts [format "eco: before repair, setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: before repair, setup %.1f ps, hold %.1f ps, %d slew and capacitance violations" \
+  $setup_slack $hold_slack $electrical]
 
 if {$skip} {
   puts "eco: skipped on request"
-} elseif {$setup_slack < 0 || $hold_slack < 0 || [info exists ::env(FLOW_ECO_ALWAYS)]} {
-  # repair_design is left out here. On the global route parasitics of run
-  # layout_r1 it had not finished one pass over 92,912 nets in 25 minutes.
+} elseif {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [info exists ::env(FLOW_ECO_ALWAYS)]} {
   eco_round repair {
+    repair_design
     repair_timing -hold -hold_margin 5
     repair_timing -setup -repair_tns 100
   }

@@ -54,13 +54,15 @@ place: floorplan
 # ----------------------------------------------------------------------------
 cts: place
 	$(RUN_STAGE) $(FLOW_BUILD)/cts.hash $(FLOW_BUILD)/4_cts.odb \
-	  $(FLOW_BUILD)/place.hash flow/setup.tcl flow/report.tcl flow/cts.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/place.hash flow/setup.tcl flow/report.tcl flow/cts.tcl flow/clock_gates.tcl \
+	  flow/clock_balance.tcl $(SDC_FILES) -- \
 	  $(FLOW_STEPS) cts
 
 global_route: cts
-	$(RUN_STAGE) $(FLOW_BUILD)/global_route.hash $(FLOW_BUILD)/5_1_global_route.odb \
-	  $(FLOW_BUILD)/cts.hash flow/setup.tcl flow/report.tcl flow/global_route.tcl $(SDC_FILES) -- \
-	  $(FLOW_STEPS) global_route
+	$(RUN_STAGE) $(FLOW_BUILD)/global_route.hash $(FLOW_BUILD)/5_1_repair.odb \
+	  $(FLOW_BUILD)/cts.hash flow/setup.tcl flow/report.tcl flow/global_route.tcl \
+	  flow/global_route_repair.tcl flow/clock_balance.tcl $(SDC_FILES) -- \
+	  $(FLOW_STEPS) global_route global_route_repair
 
 route: global_route
 	$(RUN_STAGE) $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/5_route.odb \
@@ -72,7 +74,7 @@ route: global_route
 # ----------------------------------------------------------------------------
 eco: route
 	$(RUN_STAGE) $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/5_3_eco.odb \
-	  $(FLOW_BUILD)/route.hash flow/setup.tcl flow/report.tcl flow/eco.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/route.hash flow/setup.tcl flow/report.tcl flow/eco.tcl flow/clock_balance.tcl $(SDC_FILES) -- \
 	  $(FLOW_STEPS) eco
 
 final: eco

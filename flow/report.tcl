@@ -48,3 +48,16 @@ proc report_stage {stage} {
   close $figures
   puts [exec cat $build_dir/$stage.txt]
 }
+
+# Overflowing edges in a congestion report. The router writes the report
+# only when edges overflow, so a missing file counts as none.
+proc congestion_overflow {report} {
+  if {![file exists $report]} { return 0 }
+  set overflow 0
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {overflow:(\d+)} $line -> count]} { incr overflow $count }
+  }
+  close $file
+  return $overflow
+}

@@ -38,6 +38,11 @@ proc design_settings {} {
   set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICGx*DC_*}
   source $platform_dir/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
+
+  # The pin-dense AND-OR cells lay under 3 to 10 times their share of the
+  # routing markers of run layout_r2, so they keep a site free each side.
+  set_placement_padding -masters {AO221x1_ASAP7_75t_* OA222x2_ASAP7_75t_* AO32x1_ASAP7_75t_* OA22x2_ASAP7_75t_*} \
+    -left 1 -right 1
   set ::flow_scan_enable_free 1
   read_sdc $project_dir/constraints/func.sdc
 }

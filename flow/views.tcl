@@ -25,16 +25,25 @@ suppress_message STA 1212
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
+
+# write_timing_model counts a port's driving cell into every arc from that
+# port, the clock port's included, and the top level adds its own driver
+# again. set_drive cannot take a driving cell off, so set_driving_cell is
+# skipped while the functional constraints are read.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $project_dir/constraints/func.sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 
-# The driving cell on the inputs would be counted into every arc of the
-# model, and the top level adds its own drivers.
-set_drive 0 [all_inputs]
-
-# The model would also carry the clocks' source latency in every arc.
-set_clock_latency -source 0 [all_clocks]
+# The model takes its clock to output arcs from the arrivals of the last
+# full timing update, which would otherwise be the one made for the port
+# budgets before the parasitics were read.
+report_worst_slack -max
+report_worst_slack -min
 
 write_timing_model -library_name sussexite_agg_$corner $build_dir/6_final_$corner.lib
 
@@ -42,6 +51,66 @@ write_timing_model -library_name sussexite_agg_$corner $build_dir/6_final_$corne
 # Abstract
 # ----------------------------------------------------------------------------
 # One abstract serves both corners.
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/6_final.lef
+if {$corner ne "slow"} {
+  return
 }
+set abstract $build_dir/6_final.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# The writer obstructs the whole bounding box on every layer that the block
+# uses, the notch included, which belongs to the traffic manager. Each
+# layer's box is replaced by the die polygon cut into horizontal bands.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set box      [$block getBBox]
+set points   [[$block getDieAreaPolygon] getPoints]
+set outline  {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  lappend outline [list [expr {[$point getX] - [$box xMin]}] [expr {[$point getY] - [$box yMin]}]]
+}
+if {[lindex $outline 0] ne [lindex $outline end]} {
+  lappend outline [lindex $outline 0]
+}
+
+set bands {}
+set levels [lsort -integer -unique [lmap point $outline { lindex $point 1 }]]
+foreach bottom [lrange $levels 0 end-1] top [lrange $levels 1 end] {
+  set crossings {}
+  foreach start [lrange $outline 0 end-1] end [lrange $outline 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    if {$x0 == $x1 && min($y0, $y1) <= $bottom && max($y0, $y1) >= $top} {
+      lappend crossings $x0
+    }
+  }
+  foreach {left right} [lsort -integer $crossings] {
+    lappend bands [format "      RECT  %.3f %.3f %.3f %.3f ;" \
+      [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+      [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+  }
+}
+
+set full_box [format {^\s*RECT\s+0 0 %g %g ;$} [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
+set handle [open $abstract]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set rewritten [list "# Written by flow/views.tcl with write_abstract_lef, obstructions cut to the L-shaped die"]
+set in_obstructions 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obstructions 1
+  } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+    set in_obstructions 0
+  } elseif {$in_obstructions && [regexp {^\s*RECT\s} $line]} {
+    if {![regexp $full_box $line]} {
+      error "views: obstruction '$line' in $abstract is not the bounding box"
+    }
+    lappend rewritten {*}$bands
+    continue
+  }
+  lappend rewritten $line
+}
+set handle [open $abstract w]
+puts $handle [join $rewritten \n]
+close $handle

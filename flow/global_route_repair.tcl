@@ -1,0 +1,91 @@
+# ============================================================================
+# global_route_repair.tcl : clock balance and repair on global route parasitics
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::clock_tree_built 1
+load_stage 5_1_global_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+file delete {*}[glob -nocomplain $build_dir/5_1_repair_*.rpt]
+
+estimate_parasitics -global_routing
+report_stage 5_1_repair_before
+
+# ----------------------------------------------------------------------------
+# Clock balance on routed clock wires
+# ----------------------------------------------------------------------------
+# The tree stage balanced the branches on placement estimates, which the
+# routed clock of run layout_r2 did not follow (a leaf net of 31 fF grew to
+# 75 fF). Each branch's delay chain, and each macro's, is set once more on
+# the global route's parasitics, and the changed nets are routed again.
+# A macro's clock buffer drives one or two 25 fF pins. As a BUFx4 its
+# slew at the typical corner was estimated at about 100 ps, over the 60 ps
+# that sign-off allows at clock pins, so it becomes a BUFx12.
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_buffer_* [$inst getName]]} {
+    $inst swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+  }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_repair_macro.rpt
+estimate_parasitics -global_routing
+
+set branch_registers {}
+init_balance_index
+set congestion_report ""
+for {set round 1} {$round <= 2} {incr round} {
+  set changes [concat \
+    [balance_chain_changes 15.0 [chain_stage_delay arrival_max_rise 18.0]] \
+    [macro_chain_changes 40.0 110.0 95.0]]
+  puts "global route clock round $round: [llength $changes] chains changed"
+  if {![llength $changes]} break
+  global_route -start_incremental
+  foreach change $changes {
+    lassign $change iterm wanted
+    rebuild_chain $iterm "" $wanted
+  }
+  detailed_placement
+  set congestion_report $build_dir/5_1_repair_clock_$round.rpt
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Placement left a few ps of setup slack, which routing always takes back,
+# so slew, setup and hold are repaired here, before detailed routing.
+global_route -start_incremental
+repair_design
+detailed_placement
+set congestion_report $build_dir/5_1_repair_design.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+set congestion_report $build_dir/5_1_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $congestion_report
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+# The SPEF of the global route's parasitics serves the clock tree check
+# before detailed routing.
+estimate_parasitics -global_routing -spef_file $build_dir/5_1_repair.spef
+report_stage 5_1_repair
+
+set overflow [congestion_overflow $congestion_report]
+set record [open $build_dir/5_1_repair.txt a]
+puts $record [format "%-26s %10d" overflow $overflow]
+close $record
+puts "global route repair: overflow $overflow"
+
+write_db $build_dir/5_1_repair.odb
