@@ -51,66 +51,65 @@ write_timing_model -library_name sussexite_agg_$corner $build_dir/6_final_$corne
 # Abstract
 # ----------------------------------------------------------------------------
 # One abstract serves both corners.
-if {$corner ne "slow"} {
-  return
-}
-set abstract $build_dir/6_final.lef
-write_abstract_lef -bloat_occupied_layers $abstract
+if {$corner eq "slow"} {
+  set abstract $build_dir/6_final.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
 
-# The writer obstructs the whole bounding box on every layer that the block
-# uses, the notch included, which belongs to the traffic manager. Each
-# layer's box is replaced by the die polygon cut into horizontal bands.
-set block    [ord::get_db_block]
-set dbu      [$block getDbUnitsPerMicron]
-set box      [$block getBBox]
-set points   [[$block getDieAreaPolygon] getPoints]
-set outline  {}
-for {set i 0} {$i < [$points size]} {incr i} {
-  set point [$points get $i]
-  lappend outline [list [expr {[$point getX] - [$box xMin]}] [expr {[$point getY] - [$box yMin]}]]
-}
-if {[lindex $outline 0] ne [lindex $outline end]} {
-  lappend outline [lindex $outline 0]
-}
+  # The writer obstructs the whole bounding box on every layer that the block
+  # uses, the notch included, which belongs to the traffic manager. Each
+  # layer's box is replaced by the die polygon cut into horizontal bands.
+  set block    [ord::get_db_block]
+  set dbu      [$block getDbUnitsPerMicron]
+  set box      [$block getBBox]
+  set points   [[$block getDieAreaPolygon] getPoints]
+  set outline  {}
+  for {set i 0} {$i < [$points size]} {incr i} {
+    set point [$points get $i]
+    lappend outline [list [expr {[$point getX] - [$box xMin]}] [expr {[$point getY] - [$box yMin]}]]
+  }
+  if {[lindex $outline 0] ne [lindex $outline end]} {
+    lappend outline [lindex $outline 0]
+  }
 
-set bands {}
-set levels [lsort -integer -unique [lmap point $outline { lindex $point 1 }]]
-foreach bottom [lrange $levels 0 end-1] top [lrange $levels 1 end] {
-  set crossings {}
-  foreach start [lrange $outline 0 end-1] end [lrange $outline 1 end] {
-    lassign $start x0 y0
-    lassign $end x1 y1
-    if {$x0 == $x1 && min($y0, $y1) <= $bottom && max($y0, $y1) >= $top} {
-      lappend crossings $x0
+  set bands {}
+  set levels [lsort -integer -unique [lmap point $outline { lindex $point 1 }]]
+  foreach bottom [lrange $levels 0 end-1] top [lrange $levels 1 end] {
+    set crossings {}
+    foreach start [lrange $outline 0 end-1] end [lrange $outline 1 end] {
+      lassign $start x0 y0
+      lassign $end x1 y1
+      if {$x0 == $x1 && min($y0, $y1) <= $bottom && max($y0, $y1) >= $top} {
+        lappend crossings $x0
+      }
+    }
+    foreach {left right} [lsort -integer $crossings] {
+      lappend bands [format "      RECT  %.3f %.3f %.3f %.3f ;" \
+        [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+        [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
     }
   }
-  foreach {left right} [lsort -integer $crossings] {
-    lappend bands [format "      RECT  %.3f %.3f %.3f %.3f ;" \
-      [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
-      [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
-  }
-}
 
-set full_box [format {^\s*RECT\s+0 0 %g %g ;$} [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
-set handle [open $abstract]
-set lines [split [string trimright [read $handle] \n] \n]
-close $handle
-set rewritten [list "# Written by flow/views.tcl with write_abstract_lef, obstructions cut to the L-shaped die"]
-set in_obstructions 0
-foreach line $lines {
-  if {[regexp {^\s*OBS\s*$} $line]} {
-    set in_obstructions 1
-  } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
-    set in_obstructions 0
-  } elseif {$in_obstructions && [regexp {^\s*RECT\s} $line]} {
-    if {![regexp $full_box $line]} {
-      error "views: obstruction '$line' in $abstract is not the bounding box"
+  set full_box [format {^\s*RECT\s+0 0 %g %g ;$} [expr {[$box getDX] / double($dbu)}] [expr {[$box getDY] / double($dbu)}]]
+  set handle [open $abstract]
+  set lines [split [string trimright [read $handle] \n] \n]
+  close $handle
+  set rewritten [list "# Written by flow/views.tcl with write_abstract_lef, obstructions cut to the L-shaped die"]
+  set in_obstructions 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^\s*RECT\s} $line]} {
+      if {![regexp $full_box $line]} {
+        error "views: obstruction '$line' in $abstract is not the bounding box"
+      }
+      lappend rewritten {*}$bands
+      continue
     }
-    lappend rewritten {*}$bands
-    continue
+    lappend rewritten $line
   }
-  lappend rewritten $line
+  set handle [open $abstract w]
+  puts $handle [join $rewritten \n]
+  close $handle
 }
-set handle [open $abstract w]
-puts $handle [join $rewritten \n]
-close $handle

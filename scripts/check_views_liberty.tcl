@@ -53,13 +53,12 @@ if {[get_lib_cells -quiet */sussexite_agg] eq ""} {
   cannot_run "Liberty view" "$model holds no cell sussexite_agg"
 }
 
-# The top is timed with propagated clocks, as after its own tree. The
-# model's arcs already carry the block's derates, so the top's derates
-# leave the block cell out.
+# The top is timed with propagated clocks, as after its own tree, and its
+# derates apply to the block cell as to any other. write_timing_model sets
+# the block's derates aside while it builds the arcs, so the model carries
+# none of its own.
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */sussexite_agg]
-set_timing_derate -late  1.0 -cell_delay [get_lib_cells */sussexite_agg]
 
 # ----------------------------------------------------------------------------
 # Port slacks against the block's
