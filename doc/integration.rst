@@ -44,30 +44,28 @@ Constraints                 ``constraints/func.sdc``,            hand-written, o
 =========================== ==================================== ======================================
 
 Each timing model is written in a session with one corner loaded, with
-propagated clocks, the functional constraints, no driver on the inputs and
-no clock source latency. The models therefore cover the functional mode
-only, and the top level times ``shift`` and ``mbist`` on the netlist and
-parasitics. The models' arcs already carry the block's derates, so the top
-level leaves the block cell out of its own derates (``set_timing_derate``
-with 1.0 on the cell). One set of extraction rules serves both corners, so
-the one SPEF file is read for each corner (``read_spef -corner``).
+propagated clocks, the functional constraints and no driver on the inputs.
+The models therefore cover the functional mode only, and the top level
+times ``shift`` and ``mbist`` on the netlist and parasitics. The models'
+arcs do not carry the block's derates, so the top level applies its own
+derates to the block cell as to any other. One set of extraction rules
+serves both corners, so the one SPEF file is read for each corner
+(``read_spef -corner``).
 
 The netlist and SPEF of ``layout_r2`` reproduce the flow's final timing
-exactly. Its timing models do not reproduce the block's port timing within
-10 ps. Each clock-to-output arc has one table, which serves the early path
-as well as the late one, so hold at the block's outputs reads up to
-335.3 ps better through the slow model than in the block, and the setup
-arcs at the inputs are up to 95.0 ps optimistic. Like all of the run's
-timing these differences are estimates, since the macros' timing views are
-typical only. Until the views stage
-writes models that pass ``make check_views``, the top level times the
-block's ports flat, from the netlist and SPEF.
+exactly. Its timing models, rewritten by the present views stage, do not
+reproduce the block's port timing within 10 ps (``runs/views_r2.rst``).
+Each clock-to-output arc has one table, built from the latest arrival, so
+hold at the block's outputs reads up to 237.0 ps better through the slow
+model than in the block, and the input setup arcs are up to 43.9 ps
+optimistic, since one number per arc cannot carry the opposite derates of
+clock latency and data delay. This is a limit of the model writer. The top
+level therefore times the block's ports flat, from the netlist and SPEF.
+Like all of the run's timing these differences are estimates, since the
+macros' timing views are typical only.
 
-The abstract of ``layout_r2`` has the die's bounding box as its size and
-its obstructions cover that whole box on every layer, the notch included
-(``runs/views_r2.rst``). Until the views stage writes obstructions over
-the L only, the top level cannot place or route in the notch against this
-abstract.
+The abstract has the die's bounding box as its size, and its obstructions
+are cut to the L, so the notch stays free for the top level.
 
 3. Outline and pins
 ===================
