@@ -30,6 +30,45 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
   }
 }
+
+# The tree builder leaves some registers on upper tree nets. The router
+# takes a net with a register for a leaf and gives it the signal layers,
+# so in run layout_r3 such a net ran on M2 and M3 for 100 um and brought
+# a BIST register of bank pair 1 in 366 ps after its driver. Each such
+# register moves to the nearest leaf buffer's net within 40 um.
+set branch_registers {}
+lassign [clock_branches] taps branches
+set leaf_nets {}
+dict for {name branch} $branches {
+  lassign $branch inst pin registers
+  if {$pin ne "A"} continue
+  lassign [$inst getLocation] x y
+  lappend leaf_nets [list [[$inst findITerm Y] getNet] $x $y]
+}
+set moved_registers 0
+foreach tap $taps {
+  set net [lindex $tap 0]
+  foreach iterm [$net getITerms] {
+    set register [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match SDF* [[$register getMaster] getName]]} continue
+    lassign [$register getLocation] rx ry
+    set best ""
+    set best_distance 40000
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net x y
+      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf_net
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_registers
+  }
+}
+puts "global route repair: $moved_registers registers moved from upper tree nets to leaf nets"
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/5_1_repair_macro.rpt
 estimate_parasitics -global_routing
@@ -59,16 +98,18 @@ for {set round 1} {$round <= 2} {incr round} {
 # ----------------------------------------------------------------------------
 # Placement left a few ps of setup slack, which routing always takes back,
 # so slew, setup and hold are repaired here, before detailed routing.
-global_route -start_incremental
+# Repair routes each net it changes itself. The incremental route around
+# detailed placement then takes the nets of the cells that it moved.
 repair_design
+global_route -start_incremental
 detailed_placement
 set congestion_report $build_dir/5_1_repair_design.rpt
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
-global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+global_route -start_incremental
 detailed_placement
 set congestion_report $build_dir/5_1_repair_timing.rpt
 global_route -end_incremental -congestion_report_file $congestion_report
