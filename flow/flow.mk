@@ -61,8 +61,8 @@ cts: place
 global_route: cts
 	$(RUN_STAGE) $(FLOW_BUILD)/global_route.hash $(FLOW_BUILD)/5_1_repair.odb \
 	  $(FLOW_BUILD)/cts.hash flow/setup.tcl flow/report.tcl flow/global_route.tcl \
-	  flow/global_route_repair.tcl flow/clock_balance.tcl $(SDC_FILES) -- \
-	  $(FLOW_STEPS) global_route global_route_repair
+	  flow/global_route_clock.tcl flow/global_route_repair.tcl flow/clock_balance.tcl $(SDC_FILES) -- \
+	  $(FLOW_STEPS) global_route global_route_clock global_route_repair
 
 route: global_route
 	$(RUN_STAGE) $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/5_route.odb \

@@ -1,0 +1,100 @@
+# ============================================================================
+# global_route_clock.tcl : clock balance on global route parasitics
+# ============================================================================
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+set ::clock_tree_built 1
+load_stage 5_1_global_route
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+file delete {*}[glob -nocomplain $build_dir/5_1_clock_*.rpt]
+
+estimate_parasitics -global_routing
+report_stage 5_1_clock_before
+
+# ----------------------------------------------------------------------------
+# Clock balance on routed clock wires
+# ----------------------------------------------------------------------------
+# The tree stage balanced the branches on placement estimates, which the
+# routed clock of run layout_r2 did not follow (a leaf net of 31 fF grew to
+# 75 fF). Each branch's delay chain, and each macro's, is set once more on
+# the global route's parasitics, and the changed nets are routed again.
+# A macro's clock buffer drives one or two 25 fF pins. As a BUFx4 its
+# slew at the typical corner was estimated at about 100 ps, over the 60 ps
+# that sign-off allows at clock pins, so it becomes a BUFx12.
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[string match macro_clock_buffer_* [$inst getName]]} {
+    $inst swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+  }
+}
+
+# The tree builder leaves some registers on upper tree nets. The router
+# takes a net with a register for a leaf and gives it the signal layers,
+# so in run layout_r3 such a net ran on M2 and M3 for 100 um and brought
+# a BIST register of bank pair 1 in 366 ps after its driver. Each such
+# register moves to the nearest leaf buffer's net within 40 um.
+set branch_registers {}
+lassign [clock_branches] taps branches
+set leaf_nets {}
+dict for {name branch} $branches {
+  lassign $branch inst pin registers
+  if {$pin ne "A"} continue
+  lassign [$inst getLocation] x y
+  lappend leaf_nets [list [[$inst findITerm Y] getNet] $x $y]
+}
+set moved_registers 0
+foreach tap $taps {
+  set net [lindex $tap 0]
+  foreach iterm [$net getITerms] {
+    set register [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match SDF* [[$register getMaster] getName]]} continue
+    lassign [$register getLocation] rx ry
+    set best ""
+    set best_distance 40000
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net x y
+      set distance [expr {abs($x - $rx) + abs($y - $ry)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf_net
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_registers
+  }
+}
+puts "global route clock: $moved_registers registers moved from upper tree nets to leaf nets"
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_clock_macro.rpt
+estimate_parasitics -global_routing
+
+set branch_registers {}
+init_balance_index
+set congestion_report ""
+for {set round 1} {$round <= 2} {incr round} {
+  set changes [concat \
+    [balance_chain_changes 15.0 [chain_stage_delay arrival_max_rise 18.0]] \
+    [macro_chain_changes 40.0 110.0 95.0]]
+  puts "global route clock round $round: [llength $changes] chains changed"
+  if {![llength $changes]} break
+  global_route -start_incremental
+  foreach change $changes {
+    lassign $change iterm wanted
+    rebuild_chain $iterm "" $wanted
+  }
+  detailed_placement
+  set congestion_report $build_dir/5_1_clock_round_$round.rpt
+  global_route -end_incremental -congestion_report_file $congestion_report
+  estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+report_stage 5_1_clock
+write_db $build_dir/5_1_clock.odb
