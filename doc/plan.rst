@@ -306,12 +306,15 @@ unless a corner is named.
   centre and branches from there.
 * Levels and buffers. Every tree buffer is a BUFx12 in LVT. The ungated
   registers sit six or seven levels below the root, and the clock gates
-  three or four, with one or two levels below each gate. Clock wires are
-  estimated on M5 (19 ohm/um) and routed on M4 to M7. The root nets of the
-  ungated trunk keep the tree builder's non-default rule (double spacing)
-  through routing. The gates' root nets, under 30 um long, lose it before
-  global routing, because the router drops a rule wherever overflow stays
-  and then repeats all its congestion iterations (GRT-0273).
+  three or four, with one or two levels below each gate. The router holds
+  only nets without registers to the clock layers (M4 to M7), so leaf nets
+  run on M2 and M3, and clock wires are estimated with the mix that the
+  global route of run layout_r3 gave them, 33 ohm/um and 0.173 fF/um. The
+  root nets of the ungated trunk keep the tree builder's non-default rule
+  (double spacing) through routing. The gates' root nets, under 30 um
+  long, lose it before global routing, because the router drops a rule
+  wherever overflow stays and then repeats all its congestion iterations
+  (GRT-0273).
 * Repeaters. A clock wire gets a repeater every 150 um, the spacing under
   which repair reports that BUFx12 repeaters on M5 add delay (RSZ-0065,
   151 um).
@@ -325,10 +328,10 @@ unless a corner is named.
   leaf net of the upper tree has to reach a distant gate.
 * Branch balance. Every leaf buffer and every clock gate is a branch. Each
   is brought within 15 ps of the 75th percentile of the branches' median
-  arrivals, by a chain of BUFx4 delay buffers at its input, or, when it is
-  late, by hanging it on an earlier upper tree net within 150 um. With the
-  x4 gates the branches' medians lie within 90 ps of each other before the
-  balance, and a higher target would only add insertion delay. The balance is done three times,
+  arrivals, by a chain of BUFx4 delay buffers at its input (about 30 ps a
+  stage, measured on the chains in each round), or, when it is late, by
+  hanging it on an earlier upper tree net within 150 um. A higher target
+  would only add insertion delay. The balance is done three times,
   on placement estimates after the tree, on global route parasitics before
   detailed routing, and on extracted parasitics in the ECO, and only the
   delay chains change after the first.

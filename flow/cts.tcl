@@ -33,10 +33,13 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# Clock wires are estimated from M5, the layer the trunks use, in place of
-# the kit's average of 51 ohm/um. A BUFx12 tree keeps the insertion delay
-# short at this size.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated with the mix of layers that the router gives
+# them. It holds only nets without registers to the clock layers, so leaf
+# nets run on M2 and M3. Weighted by the clock's global route guides of run
+# layout_r3 (M2 and M3 28 mm each, M4 and M5 15 mm each), that is
+# 33 ohm/um and 0.173 fF/um. With M5 alone (19 ohm/um) the branches with
+# long leaves came out up to 100 ps late on the global route's parasitics.
+set_wire_rc -clock -resistance 3.3e-02 -capacitance 1.73e-01
 estimate_parasitics -placement
 
 # The gated branches of the slices came out 140 ps after the ungated ones
@@ -71,7 +74,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set balance_window   15.0
-set balance_delay    18.0
+set balance_delay    [chain_stage_delay arrival_max_rise 30.0]
 set balance_distance 150.0
 set balance_index    0
 set db               [ord::get_db]
@@ -166,6 +169,7 @@ for {set round 1} {$round <= 5} {incr round} {
     rebuild_chain $iterm $tap_net $chain
     incr moved
   }
+  set balance_delay [chain_stage_delay arrival_max_rise $balance_delay]
   puts [format "branch balance, round %d: %d branches outside, %d delayed, %d moved, worst %.1f ps" \
     $round [llength $moves] $delayed $moved $worst]
   if {!$delayed && !$moved} break

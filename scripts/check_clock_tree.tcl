@@ -55,14 +55,14 @@ if {$spef_slow ne "" || $spef_fast ne ""} {
   } message]} { cannot_run "SPEF: $message" }
   set parasitics "read from SPEF, $spef_slow (slow) and $spef_fast (fast)"
 } else {
-  # Clock wires are estimated on M5, as the clock tree stage estimates
-  # them. The global routing estimate needs global routes in the session,
-  # which a database read from disk lacks, so placement is the fallback.
-  set_wire_rc -clock -layer M5
+  # Clock wires are estimated as the clock tree stage estimates them. The
+  # global routing estimate needs global routes in the session, which a
+  # database read from disk lacks, so placement is the fallback.
+  set_wire_rc -clock -resistance 3.3e-02 -capacitance 1.73e-01
   if {![catch {estimate_parasitics -global_routing}]} {
-    set parasitics "estimated from global routing, clock wires on M5"
+    set parasitics "estimated from global routing"
   } elseif {![catch {estimate_parasitics -placement} message]} {
-    set parasitics "estimated from placement, clock wires on M5"
+    set parasitics "estimated from placement"
   } else {
     cannot_run "no parasitics: $message"
   }
