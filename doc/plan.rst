@@ -329,7 +329,7 @@ unless a corner is named.
 * Branch balance. Every leaf buffer and every clock gate is a branch. Each
   is brought within 15 ps of the 75th percentile of the branches' median
   arrivals, by a chain of BUFx4 delay buffers at its input (about 30 ps a
-  stage, measured on the chains in each round), or, when it is late, by
+  stage at the slow corner), or, when it is late, by
   hanging it on an earlier upper tree net within 150 um. A higher target
   would only add insertion delay. The balance is done three times,
   on placement estimates after the tree, on global route parasitics before

@@ -199,7 +199,7 @@ proc balance_chain_changes {window stage_delay} {
     if {abs($error) <= $window} continue
     set iterm  [$inst findITerm $pin]
     set length [chain_length $iterm]
-    set steps  [expr {int(-$error / $stage_delay + ($error < 0 ? -0.5 : 0.5))}]
+    set steps  [expr {round(-$error / $stage_delay)}]
     if {$length + $steps < 0} { incr late }
     set wanted [expr {max(0, $length + $steps)}]
     if {$wanted != $length} { lappend changes [list $iterm $wanted] }

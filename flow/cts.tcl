@@ -74,7 +74,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 set balance_window   15.0
-set balance_delay    [chain_stage_delay arrival_max_rise 30.0]
+set balance_delay    30.0
 set balance_distance 150.0
 set balance_index    0
 set db               [ord::get_db]
@@ -131,7 +131,7 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign $move inst pin error input_arrival
     set iterm  [$inst findITerm $pin]
     set length [chain_length $iterm]
-    set steps  [expr {int(-$error / $balance_delay + ($error < 0 ? -0.5 : 0.5))}]
+    set steps  [expr {round(-$error / $balance_delay)}]
     if {$length + $steps >= 0} {
       if {$steps != 0} {
         rebuild_chain $iterm "" [expr {$length + $steps}]
@@ -169,9 +169,8 @@ for {set round 1} {$round <= 5} {incr round} {
     rebuild_chain $iterm $tap_net $chain
     incr moved
   }
-  set balance_delay [chain_stage_delay arrival_max_rise $balance_delay]
-  puts [format "branch balance, round %d: %d branches outside, %d delayed, %d moved, worst %.1f ps" \
-    $round [llength $moves] $delayed $moved $worst]
+  puts [format "branch balance, round %d: %d branches outside, %d delayed, %d moved, worst %.1f ps, stage %.1f ps" \
+    $round [llength $moves] $delayed $moved $worst [chain_stage_delay arrival_max_rise 0.0]]
   if {!$delayed && !$moved} break
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length 150
