@@ -70,3 +70,18 @@ from the gate's clock pin to their registers, with no earlier upper tree
 net within 150 um. None of the trials meets the fast skew bound of 50 ps,
 since the chains are set at the slow corner, where cells are slower
 against wires than at the fast corner.
+
+4. A rounding fault found later
+===============================
+
+After these trials the balance was found to round an early branch's
+chain down by a whole stage: the number of stages was taken as the
+integer part of the error over the stage delay less one half, so a branch
+up to one and a half stages early (27 ps with the 18 ps step of these
+trials) got no chain at all. The late branches that the trials left did
+not come from it, but most of the early ones outside the window did. The
+same fault stood in the chains that the ECO stage of ``layout_r2`` would
+have set. Chain lengths are now rounded to the nearest stage, and the
+stage is taken as 30 ps, the delay of a BUFx4 stage at the slow corner
+(28.0 to 28.5 ps measured in the tree stage of ``layout_r4``, 30.2 ps on
+global route parasitics in ``layout_r3``).

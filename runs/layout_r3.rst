@@ -134,3 +134,17 @@ a leaf that the tree stage saw as short came out 2 to 2.5 times slower,
 and branches with long leaves came out late. This is the same mismatch
 that made routed branches of ``layout_r2`` up to 400 ps late. Weighted by
 these guides, the clock's wire has about 33 ohm/um and 0.173 fF/um.
+
+5. Outcome
+==========
+
+The run was stopped during hold repair on the global route's parasitics,
+which had found 3,654 endpoints at up to -236.4 ps, because the cause
+lay in the tree stage's estimate and would only have been buried in hold
+buffers. It decided three changes, which run ``layout_r4`` takes from the
+same placement: clock wires estimated at 33 ohm/um and 0.173 fF/um, the
+chains' stage taken as 30 ps, and chain lengths rounded to the nearest
+stage, where the balance had rounded an early branch's chain down by a
+whole stage (``runs/clock_tree_trials.rst``, section 4). Its register
+files' grid, the GDS stream and the split global route stage stand as
+they are.

@@ -26,6 +26,14 @@ layout_r2                  placed    +2.5 ps    0           -10.4 ps   --       
 layout_r2                  CTS       +2.6 ps    0           +9.8 ps    --         --    12,724 um2   ``layout_r2.rst``
 layout_r2, GR parasitics   GR        -346.2 ps  -46,283 ps  -451.8 ps  25         --    12,724 um2   ``layout_r2.rst``
 layout_r2, extracted       routed    -396.4 ps  -88,088 ps  -493.8 ps  25         7098  12,724 um2   ``layout_r2.rst``
+Tree trial a (r2 place)    CTS       +0.2 ps    0           +9.9 ps    --         --    --           ``clock_tree_trials.rst``
+Tree trial b (r2 place)    CTS       +0.3 ps    0           +9.5 ps    --         --    --           ``clock_tree_trials.rst``
+Tree trial c (r2 place)    CTS       +0.3 ps    0           +8.9 ps    --         --    --           ``clock_tree_trials.rst``
+Tree trial d (r2 place)    CTS       +0.3 ps    0           +9.8 ps    --         --    --           ``clock_tree_trials.rst``
+layout_r3                  placed    +7.1 ps    0           -10.2 ps   --         --    11,898 um2   ``layout_r3.rst``
+layout_r3                  CTS       +0.9 ps    0           +3.8 ps    --         --    12,859 um2   ``layout_r3.rst``
+layout_r3, GR parasitics   GR        -881.6 ps  -125,363 ps -334.2 ps  32         --    12,859 um2   ``layout_r3.rst``
+layout_r3, chains reset    GR        -643.8 ps  -27,601 ps  -236.4 ps  32         --    12,866 um2   ``layout_r3.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair
