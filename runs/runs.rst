@@ -34,6 +34,9 @@ layout_r3                  placed    +7.1 ps    0           -10.2 ps   --       
 layout_r3                  CTS       +0.9 ps    0           +3.8 ps    --         --    12,859 um2   ``layout_r3.rst``
 layout_r3, GR parasitics   GR        -881.6 ps  -125,363 ps -334.2 ps  32         --    12,859 um2   ``layout_r3.rst``
 layout_r3, chains reset    GR        -643.8 ps  -27,601 ps  -236.4 ps  32         --    12,866 um2   ``layout_r3.rst``
+layout_r4                  CTS       -4.6 ps    -7.3 ps     -21.0 ps   --         --    13,040 um2   ``layout_r4.rst``
+layout_r4, GR parasitics   GR        -562.3 ps  -255,258 ps -358.8 ps  3          --    13,040 um2   ``layout_r4.rst``
+layout_r4, chains reset    GR        -439.1 ps  -132,966 ps -319.5 ps  3          --    13,084 um2   ``layout_r4.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair
