@@ -8,58 +8,75 @@ is one flat, L-shaped ASAP7 block at 1.0 GHz with eight 64x256 SRAM banks and
 two 64x64 register files, 73,600 cells at 16 multiply lanes (measured at the
 first synthesis, against the first estimate of 52,000).
 
-![Routed layout of run layout_r2 over the L-shaped die](runs/layout.png)
+![Layout of run layout_r2: the L-shaped die, the ten macros by name, cell density and pins](runs/layout.png)
 
-The picture is the routed database of run ``layout_r2``
-(`runs/layout_r2.rst`, made by `scripts/layout_image.tcl`), with the ten
-macros around the inner corner and the supply straps above.
+The picture is the routed database of run ``layout_r2``, the newest that
+reached detailed routing, drawn by `scripts/layout_picture.py` from its
+DEF: the die outline, the eight banks and two register files, standard
+cell density in 5 um bins and the pins by group.
 
 ## Targets and results
 
-The table lists each target of the specification with the measured result
-and the run that gave it. Layout figures come from run ``layout_r2`` on the
-RTL of commit f6cab22 and from its full sign-off run (`runs/signoff.csv`).
-All timing rests on the macros' typical-only views and is an estimate.
+The table lists each target of the specification with the best measured
+result and the run and commit that gave it. All timing rests on the
+macros' typical-only views and is an estimate.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Contribution rate | at most 4.0 cycles a packet | 4.000 | sign-off bench `workload` |
-| Release rate | 128 / 16 lanes = 8 cycles | 8.000 (own check `check_release_interval` passes) | sign-off bench `workload` |
+| Contribution rate | at most 4.0 cycles a packet | 4.000 | sign-off bench `workload`, 4c8df63 |
+| Release rate | at most 8.0 cycles a release (128 / 16 lanes) | 8.000 (goal passes) | `signoff --only lock,design,bench,goals`, 4c8df63 |
+| Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan of `layout_r3`, e69ae06 |
 | Port to bank write | at most 6 cycles | 5 cycles (RTL assertion) | every bench run |
 | Release arbitration | 1 cycle, grant and flag clear | 1 cycle (RTL assertion) | every bench run |
-| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: -396.4 ps extracted (+2.6 ps after the clock tree on placement parasitics) | `layout_r2` |
-| Hold, both corners | 8 ps uncertainty | open: -493.8 ps slow, -431.3 ps fast extracted (+10.0 / +9.8 ps after the tree) | `layout_r2` |
-| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers up to 209.7 ps from their mean | `layout_r2` sign-off |
-| SLVT share | at most 28% of cells | 7.79% final | `layout_r2` |
-| Starting utilization | 54% | 53.95% over the L core (58.83% final) | `layout_r2` |
-| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | open: 5.29% VDD, 3.93% VSS, at the register files | `layout_r2`, `--only power,ir` |
+| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: -396.4 ps extracted (`layout_r2`); -439.1 ps on global route parasitics before repair (`layout_r4`) | `layout_r2` f6cab22 flow of 4ef1094; `layout_r4`, 532ffa8 |
+| Hold, both corners | 8 ps uncertainty | open: -493.8 / -431.3 ps extracted (`layout_r2`); -319.5 / -311.5 ps on global route parasitics (`layout_r4`) | as above |
+| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow | open: lead passes (44.7 / 103.1 ps), skew 112.9 / 66.8 ps, port registers 73.1 / 43.3 ps, after the tree on placement estimates | `layout_r4`, 532ffa8 |
+| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers up to 209.7 ps from their mean extracted | `layout_r2` sign-off |
+| SLVT share | at most 28% of cells | 8.0% after the tree | `layout_r3`, e69ae06 |
+| Starting utilization | 54% | 53.95% over the L core | floorplan, every run |
+| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | 1.88% VDD, 1.51% VSS with the reworked grid on `layout_r2`'s cells (estimate, not routed) | `ir_trial`, 528a1f9 |
+| Global route | no overflow | open: 3 overflowing edges (25 in `layout_r2`) | `layout_r4`, 532ffa8 |
 | Routing and DRC | clean | open: 7,098 router violations after 3 passes | `layout_r2` |
-| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 82,225 after the tree (size check passes) | `layout_r2` |
-| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | CI, sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | pass | sign-off |
+| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 83,884 after the tree | `layout_r4` |
+| Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | sign-off, `layout_r2` run |
+| Mutants | 85% of 30, 70% of 20 in control | pass | sign-off, `layout_r2` run |
 
 ## Status
 
-The design is **not signed off**. Run ``layout_r2`` is the first to reach
-a routed database, a GDS, hand-off views (abstract LEF, a timing model per
-corner) and a full sign-off run. That run passes the function, logic and
-constraint checks on the final netlist, placement, grid, macros and
-antennas, and leaves routing, DRC, LVS, slack, clocks, electrical and IR
-drop open, each listed in `signoff/pending` with its figure. Power passes
-(89.2 mW on the workload).
+The design is **not signed off**. The newest full sign-off run is of
+``layout_r2`` (`runs/signoff.csv`). It passes the function, logic and
+constraint checks on the final netlist, placement, grid, macros, antennas
+and power, and leaves routing, DRC, LVS, slack, clocks, electrical and IR
+drop open. Each open item is listed in `signoff/pending` with its best
+figure.
 
-The clock tree is the main open work. Balancing its branches after the
-tree (delay chains, narrower macro lead, scan chains ordered by clock
-branch) cut hold buffers from 13,185 to 1,678 and met timing on placement
-parasitics, but the routed clock wires came out two to four times longer
-on some branches than the tree stage estimated, so those branches arrive
-up to 400 ps late once extracted. The ECO stage rebalances the delay
-chains on extracted parasitics; its first run was stopped by the kernel
-for memory while the sign-off run shared the machine. Detailed routing
-was bounded at three passes and left 7,098 violations, mostly on M2 and
-M3. The IR drop peaks at the register files on the west edge. The
-project's own checks pass on the final database except the clock tree
-check.
+Since then the following has changed, each with its record in `runs/`.
+
+* The register files have a grid of their own, which took the static drop
+  of `layout_r2`'s cells from 5.29% to 1.88% in a trial (`ir_grid.rst`).
+* The GDS keeps the router's short wire ends, which had dropped 11 slivers
+  from the stream (`route_map_r2.rst`). The abstract's obstructions follow
+  the L, so the notch stays free (`views_r2.rst`).
+* Global placement runs without the scan enable net's 15,007 pins, which
+  took it from 1,715 s to 637 s (`place_runtime.rst`), and a CI dry run of
+  commit 5c0ce19 with an empty HOME passed in 20 min 8 s.
+* Global routing derates M2 and M3 more, which took its overflow from 25
+  to 3 edges (`layout_r4.rst`).
+* The clock tree has a designed structure (plan, section 8): gates cloned
+  at their register groups, macro clocks from upper tree nets with their
+  lead trimmed by delay chains, the trunk's non-default rule kept through
+  routing, and branch chains set again on global route parasitics. Its
+  review found 16 faults, listed in `doc/design_review.rst`.
+
+The clock is the main open work. On global route parasitics the tree of
+`layout_r4` arrives 144 ps later than its estimate, since leaf nets route
+on M2 and M3 and long trunk wires are slower as routed, and 237 of 552
+branches are then late with no delay chain to remove (`layout_r4.rst`).
+Until the tree meets the plan on global route parasitics, the routed
+design misses setup and hold by hundreds of picoseconds. The hand-off
+timing models cannot reproduce the block's port timing within 10 ps, a
+limit of the model writer, so the top level times the block flat from its
+netlist and SPEF (`doc/integration.rst`).
 
 RTL freeze is declared at commit f6cab22 (interface specification, section
 12). The outline is a die of 307.584 x 192.240 um with the northeast
@@ -94,9 +111,8 @@ The test command, which CI runs, is
 It runs the sign-off tool's design, bench, coverage and mutant checks, the
 reference model's tests, the flow through placement, the early sign-off run
 on the placed database, and the floorplan check with its bad case. A dry run
-on a fresh clone of commit c508dd1 with an empty HOME passed in 65 min 26 s,
-at low priority beside a 14-thread detailed route (33 min 48 s alone, on
-commit d6d2ed1).
+on a fresh clone of commit 5c0ce19 with an empty HOME passed in 20 min 8 s,
+at low priority beside global routing.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
@@ -107,6 +123,8 @@ sign-off and the own checks. The flow stages are rerun when the content of
 an input changes, and each saves its database under `build/flow/`.
 Detailed routing refuses to start on a global route with overflow unless
 `FLOW_ALLOW_OVERFLOW=1` is given, and `FLOW_DRT_END_ITER=N` bounds it (and
-the ECO rounds) at N + 1 passes. Run ``layout_r2`` (25 overflowing edges)
-is repeated with `make signoff FLOW_ALLOW_OVERFLOW=1 FLOW_DRT_END_ITER=2`,
-and `make views` writes the abstract and timing models.
+the ECO rounds) at N + 1 passes. Global routing is three sessions: the
+route, the clock balance on its parasitics, and repair, and the clock tree
+check can be read on the last (`CHECK_DB=build/flow/5_1_repair.odb`).
+`make views` writes the abstract and timing models, and `make check_views`
+checks them as a top level reads them (`runs/views_r2.rst`).
