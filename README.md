@@ -25,7 +25,7 @@ macros' typical-only views and is an estimate.
 |---|---|---|---|
 | Contribution rate | at most 4.0 cycles a packet | 4.000 | sign-off bench `workload`, 4c8df63 |
 | Release rate | at most 8.0 cycles a release (128 / 16 lanes) | 8.000 (goal passes) | `signoff --only lock,design,bench,goals`, 4c8df63 |
-| Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan of `layout_r3`, e69ae06 |
+| Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan stage of `layout_r2` to `layout_r4` |
 | Port to bank write | at most 6 cycles | 5 cycles (RTL assertion) | every bench run |
 | Release arbitration | 1 cycle, grant and flag clear | 1 cycle (RTL assertion) | every bench run |
 | Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: -396.4 ps extracted (`layout_r2`); -439.1 ps on global route parasitics before repair (`layout_r4`) | `layout_r2` f6cab22 flow of 4ef1094; `layout_r4`, 532ffa8 |
