@@ -88,11 +88,11 @@ hold endpoints.
 =======
 
 The clock does not yet meet the plan on global route parasitics, so by
-the plan's own rule detailed routing should not start. The route was
-started all the same, bounded at three passes and with the three
-overflowing edges allowed, to measure routing on the new grid and global
-route settings; its figures, if it finished, are in the run table. The
-next change is to build the upper tree on the clock layers with the
-trunk's own wire estimate (M5 to M7), and to balance the leaves, which
-alone take M2 and M3, against an estimate of those layers, checked on
-global route parasitics before any routing.
+the plan's own rule detailed routing does not start. Hold repair on the
+global route's parasitics, facing 3,973 endpoints at up to -318.5 ps,
+had inserted nothing after 20 minutes and was stopped, and the run ends
+at the clock stage's database. The next change is to build the upper
+tree on the clock layers with the trunk's own wire estimate (M5 to M7),
+to balance the leaves, which alone take M2 and M3, against an estimate of
+those layers, and to judge the result on global route parasitics before
+any repair or routing.
