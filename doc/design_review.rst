@@ -139,9 +139,9 @@ Bench runs are named by their ``+test`` value in ``design.json``.
 2. Clock structure
 ==================
 
-The clock structure of section 8 of the plan was reviewed a second time,
-from the requirements and the plan alone, by a reviewer who had no part in
-it, working concrete cases at the slow, typical and fast corners. The
+The clock structure of section 8 of the plan was reviewed from the
+requirements and the plan alone, independently of its design, by working
+concrete cases at the slow, typical and fast corners. The
 figures below are the review's own estimates, worked from the kit's LVT
 Liberty and its M4 to M7 wire RC, with an 80 um trunk, arms of 100, 60, 40,
 25 and 15 um, and leaves of 30 sinks. With these, an ungated register sits
