@@ -59,7 +59,7 @@ Since then the following has changed, each with its record in `runs/`.
   the L, so the notch stays free (`views_r2.rst`).
 * Global placement runs without the scan enable net's 15,007 pins, which
   took it from 1,715 s to 637 s (`place_runtime.rst`), and a CI dry run of
-  commit 5c0ce19 with an empty HOME passed in 20 min 8 s.
+  commit 596bb48 with an empty HOME passed in 21 min 0 s.
 * Global routing derates M2 and M3 more, which took its overflow from 25
   to 3 edges (`layout_r4.rst`).
 * The clock tree has a designed structure (plan, section 8): gates cloned
@@ -111,8 +111,8 @@ The test command, which CI runs, is
 It runs the sign-off tool's design, bench, coverage and mutant checks, the
 reference model's tests, the flow through placement, the early sign-off run
 on the placed database, and the floorplan check with its bad case. A dry run
-on a fresh clone of commit 5c0ce19 with an empty HOME passed in 20 min 8 s,
-at low priority beside global routing.
+on a fresh clone of commit 596bb48 with an empty HOME passed in 21 min 0 s,
+on an otherwise idle machine.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
