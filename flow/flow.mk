@@ -72,10 +72,16 @@ route: global_route
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
+# Each round's edits and its detailed route run in sessions of their own,
+# at ECO_THREADS, so the route never shares memory with the parasitics.
+ECO_THREADS ?= 8
+ECO_STEPS    = eco_clock eco_route_clock eco_repair eco_route_repair eco
+
 eco: route
 	$(RUN_STAGE) $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/5_3_eco.odb \
-	  $(FLOW_BUILD)/route.hash flow/setup.tcl flow/report.tcl flow/eco.tcl flow/clock_balance.tcl $(SDC_FILES) -- \
-	  $(FLOW_STEPS) eco
+	  $(FLOW_BUILD)/route.hash flow/setup.tcl flow/report.tcl flow/clock_balance.tcl \
+	  $(addprefix flow/,$(addsuffix .tcl,$(ECO_STEPS) eco_common eco_route)) $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ECO_THREADS) NETLIST=$(NETLIST) scripts/flow_steps.sh $(ECO_STEPS)
 
 final: eco
 	$(RUN_STAGE) $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/6_final.gds \
