@@ -45,12 +45,9 @@ estimate_parasitics -global_routing -spef_file $build_dir/5_1_repair.spef
 report_stage 5_1_repair
 
 # The incremental route's report is not known to cover the nets that it
-# left alone, so the first route's figure stands where it is larger.
-set figures [open $build_dir/5_1_global_route.txt]
-if {![regexp {overflow\s+(\d+)} [read $figures] -> first_overflow]} {
-  error "no overflow figure in 5_1_global_route.txt"
-}
-close $figures
+# left alone, so the first route's figure stands where it is larger. That
+# figure is the total of the router's own table in the stage's log.
+set first_overflow [route_table_overflow $build_dir/global_route.log]
 set overflow [expr {max($first_overflow, [congestion_overflow $congestion_report])}]
 set record [open $build_dir/5_1_repair.txt a]
 puts $record [format "%-26s %10d" overflow $overflow]

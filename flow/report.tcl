@@ -61,3 +61,19 @@ proc congestion_overflow {report} {
   close $file
   return $overflow
 }
+
+# Total overflow of the router's final congestion table (GRT-0096) in a
+# stage's log. The congestion report file left out four overflowing M6
+# edges that this table counted in run layout_r5 (3 against 7).
+proc route_table_overflow {log} {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set start [string last "GRT-0096" $text]
+  if {$start < 0} { error "no final congestion table (GRT-0096) in $log" }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} \
+        [string range $text $start end] -> overflow]} {
+    error "no total line in the final congestion table of $log"
+  }
+  return $overflow
+}
