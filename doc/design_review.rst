@@ -512,3 +512,287 @@ given in the last column.
      - Count the chains and the clock network power with the clock
        figures.
      - Sign-off power and IR on the routed ``layout_r5``.
+
+2.1 Clock regions and trunk
+---------------------------
+
+Section 8 of the plan was revised to split the ``clk`` sinks into three
+clock regions, each fed from a BUFx12 trunk, and to choose each delay chain
+against both corners. The revised section was reviewed from the
+requirements and the plan alone, by working concrete cases through it. The
+figures are the review's own estimates, from the kit's LVT Liberty at the
+slow and fast corners and the plan's clock wire of 33 ohm/um and
+0.173 fF/um, with leaf nets on M2 and M3 at about 41 ohm/um. Below the
+region drivers the trees are taken as two levels in C, three in W and four
+in S, with leaves of 30 registers, and a BUFx4 chain stage is taken as
+27.5 ps at slow and 14.8 ps at fast. No run of this structure has reached
+global route yet, so the last column names the check that will show each
+case.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 25
+     - Balanced at one corner, the three regions are apart at the other,
+       because their trees hold different amounts of wire. The unequal
+       trunk legs (S 98 um in 2 stages, C 137 um in 2, W 186 um in 3) are
+       a small part of this. The W driver is 60 ps later than the S
+       driver at slow and 46 ps at fast, mostly one BUFx12, and the C
+       driver 18 ps later at both corners, all wire. The region trees
+       differ more. An ungated S register arrives at 444 ps slow and
+       308 ps fast, about 115 ps of it wire in the widest tree. A W
+       register of the ``in_*`` group arrives at 363 and 243 ps, and a
+       C register behind a slice clone at 318 and 206 ps, about 55 ps of
+       it wire. Five chain stages bring the C register within 12 ps of S
+       at slow but leave it 28 ps early at fast. Six leave it 39 ps late
+       at slow and 13 ps early at fast. Paths between regions share only
+       the root, so the 5% derates add about 45 ps of setup at slow and
+       29 ps of hold at fast to them. A release sum from a pair 0
+       release register into a lane input register in S then needs 25
+       to 39 ps of data delay at fast to hold.
+     - serious
+     - Keep the wire part of every branch within about 20 ps of the
+       others. Give every tree net above the leaves the trunk's 75 um
+       repeater spacing (row 33), and split S at the ``clk`` pin into a
+       west and an east region. Report each branch's fast-to-slow
+       arrival ratio with the balance, and send a branch outside the
+       common range back to the topology rather than to a chain.
+     - Run ``layout_r6``, own clock check on global route parasitics
+       (arrival by region at SS and FF, ratio of each branch). Sign-off
+       timing, hold at FF between regions.
+   * - 26
+     - The chain stage at the fast corner is about 15 ps, not 11 ps. An
+       LVT BUFx4 driving the next one takes 27.5 ps at slow and 14.8 ps
+       at fast in the kit's Liberty, and no threshold flavour of BUFx4
+       is below 13.7 ps at fast. The ratio is 0.54 rather than 0.41. A
+       rule that predicts each candidate length with 11 ps places a
+       five-stage chain 19 ps early at fast, three quarters of the 25 ps
+       allowance, and a six-stage macro chain 23 ps early. The plan does
+       not name the chains' threshold flavour.
+     - serious
+     - Take both stage delays from the Liberty at the chain's own load
+       and slew, build the chains in LVT, and time each chosen length at
+       both corners after insertion.
+     - Run ``layout_r6``, own clock check on global route parasitics
+       (predicted against timed fast arrival of every chained branch).
+   * - 27
+     - The fast target does not match the slow one. The slow target is
+       the lowest arrival that chains reach for 95% of the branches,
+       near the late end, while the fast target is the median fast
+       arrival of all branches, and the plan does not say whether that
+       median includes the chains. If it does not, a branch that needs
+       D ps of chain at slow is held near its own fast arrival, and the
+       rule settles near D / 57 stages, about half of D early at slow.
+       The C register of row 25 (D = 126 ps) gets two stages and stays
+       71 ps early. The rule also has no acceptance bound. It weighs
+       errors of 50 ps slow and 25 ps fast as equal, so two branches
+       alone can use a whole skew bound and leave nothing for the
+       spread inside a branch, for moves, or for the port and macro
+       bounds.
+     - serious
+     - Read the fast target from the same branches as the slow one, as
+       the fast arrival of the branches that set the slow target without
+       a chain, and read both once. Accept a branch only within 15 ps
+       slow and 10 ps fast of its targets, and send the others to the
+       topology.
+     - Run ``layout_r6``, own clock check on global route parasitics
+       (each branch's error at both corners).
+   * - 28
+     - The lead of a bank of pair 0 meets its bounds by a few
+       picoseconds, and not with the 5% derates. Its buffer may only
+       hang on C's upper nets. From the level-1 net the macro path
+       reaches the clock pin at 238 ps slow and 160 ps fast without a
+       chain. Against the slice registers at 456 and 280 ps (row 25, five
+       stages), four stages give a lead of 115 ps slow and 61 ps fast and
+       five give 90 and 46 ps, so exactly one length meets both bounds.
+       The lead is almost all cells, so the fast lead is about half the
+       slow one. The plan does not say whether the 40 ps bound includes
+       the derates. On the roughly 250 ps of clock path that the two
+       sides do not share at fast they take 12 ps, which leaves 34 ps
+       against the 33 ps that the macro's hold and uncertainty ask. To
+       keep the plan's 7 ps of margin after the derates, the slow lead
+       must be about 101 ps, and a 27.5 ps step cannot land reliably
+       between 101 and 110 ps. The bank's address and enables are also
+       launched outside its pair (slot tracker, release reader and BIST
+       bus), and the plan's register set leaves these out.
+     - serious
+     - State both bounds with the derates. Derive the slow bound from
+       hold at the macro outputs (196 ps early clock to output, less the
+       derates, register hold and uncertainty, about 160 ps), for example
+       150 ps with an aim of 120 ps, so that one chain step always lands
+       inside. Measure the lead against the registers that launch into
+       the macro's inputs at fast and those that capture its outputs at
+       slow.
+     - Run ``layout_r6``, own clock check of each macro's lead at SS and
+       FF with the derates. Sign-off timing, hold at FF at macro inputs
+       and at SS at macro outputs.
+   * - 29
+     - A register file cannot meet both lead bounds against all ``clk``
+       registers. From W's level-1 net the file's BUFx12, driving
+       ``rclk`` and ``wclk`` (50 fF), reaches the pins at 298 ps slow
+       and 199 ps fast. With the chain choices of row 25 the registers
+       spread from 439 to 488 ps slow and 290 to 313 ps fast, leaf spread
+       included. Three stages give 114 ps against the latest register at
+       slow and 46 ps against the earliest at fast, and four give 88 and
+       31 ps. Against the slot tracker's registers (W, 473 and 302 ps)
+       three stages give about 104 and 53 ps. Row 5 is still open.
+     - serious
+     - Define the file's register set as the slot tracker's read and
+       commit stages and the BIST compare, keep them in W, and check the
+       lead only against them, with the derates of row 28.
+     - Run ``layout_r6``, own clock check of each macro's lead at SS and
+       FF. Sign-off timing, hold at FF and SS.
+   * - 30
+     - The port registers sit in two regions of different wire content,
+       and nothing balances them as a group. Balanced at slow, the
+       ``in_*`` registers (W, three trunk stages and three chain stages)
+       arrive 21 ps before the ``out_*`` and time base registers (S, no
+       chain, about 115 ps of wire) at fast. With about 290 input and
+       450 output and time base registers, the inputs sit 13 ps below
+       the port mean at fast before their own leaf spread. With a fast
+       target of about 250 ps, the median of the branches before their
+       chains in these estimates (row 27), the inputs take two stages,
+       end 35 ps before the outputs at fast and 22 ps below the mean, and
+       a leaf net's 5 ps from near to far sink takes them past 25 ps. The
+       ring ports are on ``ring_clk``, which has no tree, target or
+       port-register bound in the plan (row 16).
+     - serious
+     - Balance the port-register branches (``in_*``, ``in_ready``,
+       ``out_*``, ``out_ready``, ``time_base``) as one group across W and
+       S, with targets at their own mean at both corners and chains only,
+       and check every port register, not the branch medians, against
+       50 and 25 ps. Give ``ring_clk`` its own tree and port-register
+       figure.
+     - Sign-off clocks, port registers from their mean at both corners.
+       Run ``layout_r6``, own clock check of the port registers on global
+       route parasitics.
+   * - 31
+     - A gate group can straddle the low-bank column or a region
+       boundary, and the plan neither splits it there nor says which
+       region its gate belongs to. Halving works on the straight-line
+       box, and a group of eight or fewer is never split. Eight registers
+       of one gate at one height, four on each side of the column 45 um
+       apart (for example packet buffer entries pulled toward the slices
+       they feed), form one group with its centre on a low bank. The gate
+       is legalized about 16 um to one side. Its output net carries
+       registers, so it stays on M2 and M3, which the bank blocks (its
+       LEF obstructs M1 to M4), and it runs under the column's floor to
+       the far side. About 135 um of wire give about 70 ps of delay and
+       130 ps of slew at the far registers, against the 60 ps clock-pin
+       slew limit at typical. Balancing on the branch median cannot see
+       the 70 ps inside the branch. A group across the boundary at
+       y = 51.8 um hangs registers of one region on the other's tree,
+       against the plan's own rule.
+     - serious
+     - Split each gate's registers first by region and by the side of
+       each macro, then by halving. Measure a group's size as the routed
+       distance around macros, and place a gate only beside its
+       registers. Give eight or fewer scattered registers a flip-flop
+       enable instead of a gate (row 7).
+     - Run ``layout_r6``, own check of the clone groups after the tree
+       (region, box, routed gate-to-register length). Sign-off
+       electrical, clock slew at typical.
+   * - 32
+     - The 600 ps insertion-delay bound is not derived and limits
+       nothing. The estimate is about 465 ps mean and 490 ps for the
+       latest register at slow, so a branch could stay 100 ps above the
+       target (row 22) and still pass, while the skew bound fails first.
+       The table does not say whether the figure is the mean or the
+       latest register. The integration notes (section 5) count the port
+       budgets from the mean arrival and ask the top level to clock the
+       block's pin earlier by the mean insertion delay at each corner,
+       but the table gives no fast bound. The block's fast mean, about
+       300 ps, follows a cell-heavy ratio of 0.65 that the top level's
+       own tree need not share. Inside the block the cost of the
+       insertion delay is the derate on paths between regions (row 25),
+       about a tenth of it at each corner.
+     - minor
+     - Bound the mean and the latest register arrival at both corners,
+       from the derate cost that paths between regions can carry, and
+       give the same figures in the integration notes.
+     - Run ``layout_r6``, own clock check on global route parasitics
+       (mean and latest arrival at SS and FF). Sign-off clocks.
+   * - 33
+     - The regions' trees keep a repeater every 150 um, and moves at
+       placement reach 150 um, against the trunk's own reason for 75 um.
+       At the plan's wire RC a 150 um BUFx12 net has about 64 ps of wire
+       delay (70 ps with the next pin), four times the trunk's 16 ps, and
+       about 130 ps of slew at its end, which adds 15 ps at slow and 7 ps
+       at fast to the next BUFx12. The delay of such a net changes little
+       with the corner (about 0.8 fast to slow, against 0.6 for a
+       buffer), so no chain matches it at both corners. The RSZ-0065
+       break-even of 151 um holds on M5 at 19.3 ohm/um. At 33 ohm/um it
+       is about 115 um. Row 10 stays open.
+     - serious
+     - Use the trunk's 75 um spacing in the regions' trees, and limit
+       moves at placement to 60 um as on global route.
+     - Run ``layout_r6``, own clock check on global route parasitics
+       (slew and wire delay of every tree net). Sign-off electrical.
+   * - 34
+     - Scan links between regions fail shift hold at fast. Chains are
+       stitched a gate's branch at a time in location order, so the
+       ``clk`` chains cross between regions, and such a link shares only
+       the root. A direct QN to SI link holds only if the capturing
+       clock is at most about 18 ps later than the launching one (33 ps
+       clock to output, 6.7 ps SI hold, 8 ps uncertainty). The derates
+       on about 290 ps of unshared clock at each end take 29 ps, and the
+       offset of row 25 adds up to 28 ps, so a link from C into S fails
+       by up to about 40 ps. Row 9 stays open.
+     - minor
+     - Put a lock-up latch on each link between regions and between
+       gates (row 9), or stitch each chain within one region.
+     - Sign-off timing, hold in shift mode at FF. Scan shift simulation
+       through every chain.
+   * - 35
+     - Several rules in the revised text cannot be checked as written.
+       The three low banks (46.8 um high each in the kit's LEF, 140.4 um
+       together) do not fit between y = 51.8 um and the north edge
+       (138.3 um), and a 30 um channel from x = 120.5 um puts the high
+       bank (33.25 um wide) 1.7 um across the notch wall, so the typed
+       region boundaries are not where the banks stand. The corner west
+       of x = 57.3 um and south of the column's floor is both west of
+       the column and part of the south band. The lead and the
+       insertion delay are given without saying whether they are taken
+       at the mean, the median or each register. The tap rule "chosen by
+       its slow arrival" does not say which arrival it seeks. The first
+       paragraph still names ICGx1 for the gates while the tree uses
+       ICGx4 (row 15).
+     - minor
+     - Derive the region boundaries from the placed banks by query,
+       assign the southwest corner to one region by name, and state each
+       statistic and the tap rule in the plan.
+     - Floorplan check script (bank positions). Run ``layout_r6``, own
+       clock check (region of each sink and branch).
+   * - 36
+     - Rows 22 and 23 stay open. A branch that is still late with no
+       earlier net of its region within 60 um stays late without bound,
+       and the region rule takes the other regions' nets out of the
+       choice. The ECO on extracted parasitics still changes only chains,
+       with no second extraction.
+     - major
+     - As rows 22 and 23. Bound the excess above the target and send a
+       branch beyond it back to the topology. Allow moves in the ECO and
+       extract again after it.
+     - Run ``layout_r6``, own clock check on global route parasitics
+       (late branches and their excess). ECO clock round of the next run.
+   * - 37
+     - The revision answers rows 14 and 17, since the trunk and regions
+       replace the single H-tree and the column crossing. It answers rows
+       2, 3, 11, 12, 13, 18 and 19 in part. The leaf-load bounds of row 11,
+       the double spacing on nets beyond the trunk (row 12), layer RC
+       per level (row 13) and the routed stub length (row 18) are missing.
+       Rows 8 and 24 (gate enables against the gate's earlier clock, chain
+       power in the IR figures) are not addressed. Rows 1, 4 to 7, 9, 10,
+       15, 16, 20 and 21 are taken up in rows 25 to 35.
+     - minor
+     - Answer each remaining row in the plan, or give the reason for
+       none.
+     - As in rows 8, 11 to 13, 18 and 24.

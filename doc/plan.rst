@@ -300,24 +300,40 @@ four or only during a release.
 The ``clk`` tree is laid out as follows. Each figure is at the slow corner
 unless a corner is named.
 
-* Trunk. The ``clk`` pin stands on the south edge at x = 128.2 um, directly
-  below the L's centre of area at (128, 80) um. The tree builder grows an
-  H-tree from a BUFx12 root at the pin, so the trunk runs north to the
-  centre and branches from there.
-* Levels and buffers. Every tree buffer is a BUFx12 in LVT. The ungated
-  registers sit six or seven levels below the root, and the clock gates
-  three or four, with one or two levels below each gate. The router holds
-  only nets without registers to the clock layers (M4 to M7), so leaf nets
-  run on M2 and M3, and clock wires are estimated with the mix that the
-  global route of run layout_r3 gave them, 33 ohm/um and 0.173 fF/um. The
-  root nets of the ungated trunk keep the tree builder's non-default rule
-  (double spacing) through routing. The gates' root nets, under 30 um
-  long, lose it before global routing, because the router drops a rule
+* Regions. The low banks of pairs 0 to 2 form one column (x 57.3 to
+  90.5 um, from y = 51.8 um to the north edge) that separates the logic
+  west of it from the slice channel east of it. The ``clk`` sinks are
+  therefore split into three clock regions: W, west of the column, C, the
+  slice channel (x 90.5 to 120.5 um above the column's floor), and S, the
+  rest (the south band, the east part and pair 3's channel). A branch, a
+  macro clock buffer or a register is only ever hung on a tree net of its
+  own region.
+* Trunk. The ``clk`` pin stands on the south edge at x = 128.2 um, with a
+  BUFx12 root beside it. From the root a trunk of BUFx12 repeaters runs
+  along the south band and then north to each region's sink centroid,
+  where the region's driver stands. Repeaters stand at most 75 um apart.
+  At 33 ohm/um and 0.173 fF/um a 75 um segment has a wire delay of about
+  0.5 x 2.5 kohm x 13 fF = 16 ps, and a wire's delay hardly changes with
+  the corner, while a buffer's does, so short segments keep the trunk's
+  delay mostly in its buffers. The W leg runs below the column, so the
+  clock never crosses it above the bank block's floor. The trunk nets
+  carry the tree builder's non-default rule (double spacing).
+* Levels and buffers. Every tree buffer is a BUFx12 in LVT. The tree
+  builder grows one tree from each region driver and one from each clock
+  gate, and no other net. On the placement of run layout_r5 the trunk
+  had 2 stages to S (98 um), 2 to C (137 um) and 3 to W (186 um), and the
+  branches' median arrivals spread from 292 to 435 ps on placement
+  estimates (393 to 625 ps with the tree builder's single H-tree). The
+  router holds only nets without registers to the clock layers (M4 to M7),
+  so leaf nets run on M2 and M3, and clock wires are estimated with the mix
+  that the global route of run layout_r3 gave them, 33 ohm/um and
+  0.173 fF/um. The gates' root nets, under 30 um long, lose the tree
+  builder's rule before global routing, because the router drops a rule
   wherever overflow stays and then repeats all its congestion iterations
   (GRT-0273).
-* Repeaters. A clock wire gets a repeater every 150 um, the spacing under
-  which repair reports that BUFx12 repeaters on M5 add delay (RSZ-0065,
-  151 um).
+* Repeaters. In the regions' trees a clock wire gets a repeater every
+  150 um, the spacing under which repair reports that BUFx12 repeaters on
+  M5 add delay (RSZ-0065, 151 um).
 * Clock gates. Each gate's registers are split into groups of at most 128
   within 60 um (half perimeter), by halving the longer side of their box.
   Every group beyond the first gets a clone of the gate, with the same
@@ -329,20 +345,19 @@ unless a corner is named.
 * Branch balance. Every leaf buffer and every clock gate is a branch. After
   the tree, on placement estimates, each is brought within 15 ps of the
   75th percentile of the branches' median arrivals, by a chain of BUFx4
-  delay buffers at its input (about 30 ps a stage at the slow corner), or,
-  when it is late, by hanging it on an earlier upper tree net within
-  150 um. On global route parasitics the balance is done again, towards
-  the lowest target that delay chains alone reach for 95% of the branches
-  (each branch's median less its chain), read once and kept; a branch
-  that is still late without its chain moves to an earlier upper tree net
-  within 60 um. A median target there left 237 of 552 branches late with
-  no chain to remove (run layout_r4). On extracted parasitics, in the ECO,
-  only the chains change, towards the same kind of target. The upper tree
-  crosses the column of low banks (x 57 to 91 um), and each crossing took
-  about 200 ps on global route parasitics in run layout_r5, where the
-  placement estimate had counted the straight line; the late-branch move
-  is what absorbs this, so the insertion delay on global route parasitics
-  is above the bound below (run layout_r5, section 3 of its record).
+  delay buffers at its input (about 27 ps a stage at the slow corner and
+  11 ps at the fast one), or, when it is late, by hanging it on an earlier
+  upper tree net of its region within 150 um. On global route parasitics
+  the balance is done again, towards the lowest target that delay chains
+  alone reach for 95% of the branches (each branch's median less its
+  chain), read once and kept. A chain stage scales with the corner and a
+  wire does not, so each branch takes the chain length that minimises the
+  larger of its two errors, the slow one over 50 ps and the fast one over
+  25 ps (half of each corner's skew bound), against the slow target and a
+  fast target that is the branches' median fast arrival. A branch that is
+  still late without its chain moves to an earlier upper tree net of its
+  region within 60 um. On extracted parasitics, in the ECO, only the
+  chains change, towards the same kind of target.
 * Macro clocks. Each macro has a BUFx12 at its clock pins, fed from an
   upper tree net, never from a leaf net or a delay chain, chosen by its
   slow arrival. Its lead over the registers it exchanges data with (its own

@@ -26,6 +26,46 @@ proc is_delay_buffer {inst} {
   return [string match clock_balance_delay_* [$inst getName]]
 }
 
+# Clock regions
+# The low banks of pairs 0 to 2 stand in one column from the bank block's
+# floor to the north edge, and only the trunk may cross it. W lies west of
+# the column, C is the slice channel east of it, and S is the rest.
+proc clock_region_bounds {} {
+  global block clock_column
+  set x1 1e12
+  set x2 -1e12
+  set y1 1e12
+  set channel_x2 1e12
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {u_slice\\?\[([0-2])\\?\]\.u_pair\.u_bank_(low|high)} [$inst getName] -> pair half]} continue
+    set box [$inst getBBox]
+    if {$half eq "low"} {
+      set x1 [expr {min($x1, [$box xMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+    } else {
+      set channel_x2 [expr {min($channel_x2, [$box xMin])}]
+    }
+  }
+  if {$x2 < $x1} { error "clock regions: low banks of pairs 0 to 2 not found" }
+  set clock_column [list $x1 $x2 $y1 $channel_x2]
+}
+
+proc clock_region {x y} {
+  global clock_column
+  if {![info exists clock_column]} { clock_region_bounds }
+  lassign $clock_column x1 x2 y1 channel_x2
+  if {$x < $x1} { return W }
+  if {$y >= $y1 && $x >= $x2 && $x <= $channel_x2} { return C }
+  return S
+}
+
+proc inst_region {inst} {
+  lassign [$inst getLocation] x y
+  return [clock_region $x $y]
+}
+
 # Registers below a net, through buffers
 proc registers_below {net} {
   set pins {}
@@ -92,9 +132,9 @@ proc clock_branches {} {
   return [list $taps $branches]
 }
 
-proc median_arrival {pins} {
+proc median_arrival {pins {property arrival_max_rise}} {
   set arrivals {}
-  foreach pin $pins { lappend arrivals [get_property $pin arrival_max_rise] }
+  foreach pin $pins { lappend arrivals [get_property $pin $property] }
   return [median $arrivals]
 }
 
@@ -199,35 +239,68 @@ proc reach_target {reach stage_delay} {
   return [lindex $earliest [expr {min($count - 1, int($reach * $count))}]]
 }
 
-# Chain lengths that bring each branch within window of a target, as
+# Chain lengths that bring each branch near a target at both corners, as
 # {iterm length} pairs. Without a target, the median of the branches'
-# medians serves.
+# medians serves. A chain stage takes about 2.4 times as long at the slow
+# corner as at the fast one, while a wire's delay hardly changes, so a
+# branch that is late by its wires cannot meet both corners by its chain.
+# Each branch takes the length that minimises the larger of its two
+# errors, each over half its corner's skew bound (50 ps slow, 25 ps fast).
+# The fast target is the branches' median fast arrival with the chains
+# that the slow corner alone would give them.
 proc balance_chain_changes {window stage_delay {target ""}} {
   lassign [clock_branches] taps branches
+  set fast_stage [chain_stage_delay arrival_min_rise 11.0]
   set medians {}
   dict for {name branch} $branches {
-    dict set medians $name [median_arrival [lindex $branch 2]]
+    set registers [lindex $branch 2]
+    dict set medians $name [list [median_arrival $registers] [median_arrival $registers arrival_min_rise]]
   }
-  if {$target eq ""} { set target [median [dict values $medians]] }
+  if {$target eq ""} {
+    set slow_medians {}
+    dict for {name entry} $medians { lappend slow_medians [lindex $entry 0] }
+    set target [median $slow_medians]
+  }
+
+  set lengths {}
+  set fast_arrivals {}
+  dict for {name branch} $branches {
+    lassign $branch inst pin registers
+    lassign [dict get $medians $name] slow fast
+    set length [chain_length [$inst findITerm $pin]]
+    set slow_only [expr {max(0, $length + round(($target - $slow) / $stage_delay))}]
+    dict set lengths $name [list $length $slow_only]
+    lappend fast_arrivals [expr {$fast + ($slow_only - $length) * $fast_stage}]
+  }
+  set fast_target [median $fast_arrivals]
+
   set changes {}
   set late    0
   set late_branches {}
   dict for {name branch} $branches {
     lassign $branch inst pin registers
-    set error [expr {[dict get $medians $name] - $target}]
-    if {abs($error) <= $window} continue
-    set iterm  [$inst findITerm $pin]
-    set length [chain_length $iterm]
-    set steps  [expr {round(-$error / $stage_delay)}]
-    if {$length + $steps < 0} {
+    lassign [dict get $medians $name] slow fast
+    lassign [dict get $lengths $name] length slow_only
+    if {abs($slow - $target) <= $window && abs($fast - $fast_target) <= $window / 2.0} continue
+    if {$slow - $length * $stage_delay - $target > $window} {
       incr late
-      lappend late_branches [list $name [expr {$error - $length * $stage_delay}] [llength $registers]]
+      lappend late_branches [list $name [expr {$slow - $length * $stage_delay - $target}] [llength $registers]]
     }
-    set wanted [expr {max(0, $length + $steps)}]
-    if {$wanted != $length} { lappend changes [list $iterm $wanted] }
+    set wanted    $length
+    set best_cost 1e30
+    for {set trial [expr {max(0, $slow_only - 3)}]} {$trial <= $slow_only + 3} {incr trial} {
+      set slow_error [expr {abs($slow + ($trial - $length) * $stage_delay - $target) / 50.0}]
+      set fast_error [expr {abs($fast + ($trial - $length) * $fast_stage - $fast_target) / 25.0}]
+      set cost [expr {max($slow_error, $fast_error) + 0.001 * abs($trial - $slow_only)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set wanted    $trial
+      }
+    }
+    if {$wanted != $length} { lappend changes [list [$inst findITerm $pin] $wanted] }
   }
-  puts [format "clock balance: target %.1f ps, stage %.1f ps, %d of %d branches to change, %d late without a chain" \
-    $target $stage_delay [llength $changes] [dict size $branches] $late]
+  puts [format "clock balance: target %.1f ps slow, %.1f ps fast, stage %.1f / %.1f ps, %d of %d branches to change, %d late without a chain" \
+    $target $fast_target $stage_delay $fast_stage [llength $changes] [dict size $branches] $late]
   foreach entry [lrange [lsort -real -decreasing -index 1 $late_branches] 0 9] {
     lassign $entry name excess count
     puts [format "clock balance: late branch %-40s %6.1f ps over, %d registers" $name $excess $count]
@@ -315,7 +388,8 @@ proc clock_wire_report {count} {
 # Late branches that no chain removal can bring to the target, each moved
 # to an earlier upper tree net within distance um, with the chain that
 # then brings it to the target, as {iterm tap_net length} triples. The tap
-# is the latest one early enough by a window, its wire to the branch
+# lies in the branch's clock region and is the latest one early enough by
+# a window, its wire to the branch
 # counted at 0.5 ps/um, so that the chain stays short. A tap takes one
 # moved branch a call, since each new load slows its own registers.
 proc late_branch_moves {target window stage_delay distance} {
@@ -331,11 +405,13 @@ proc late_branch_moves {target window stage_delay distance} {
     set input_arrival [get_property [sta_pin $inst $pin] arrival_max_rise]
     set need [expr {$input_arrival - ($branch_median - $target)}]
     lassign [$inst getLocation] bx by
+    set region [clock_region $bx $by]
     set best ""
     set best_arrival -1e30
     foreach tap $taps {
       lassign $tap tap_net tap_pin x y
       if {[dict exists $tap_uses [$tap_net getName]]} continue
+      if {[clock_region $x $y] ne $region} continue
       set span [expr {(abs($x - $bx) + abs($y - $by)) / 1000.0}]
       if {$span > $distance} continue
       set arrival [expr {[get_property $tap_pin arrival_max_rise] + 0.5 * $span}]

@@ -6,7 +6,8 @@
 # 146 um from the median of its registers (run layout_r2), and one gate's
 # registers can span 160 um. The tree above the gate then needs a long
 # leaf net, and the tree below it long wires. Each gate's registers are
-# split by halving the longer side of their bounding box until a group
+# split first by clock region, so no gate's net crosses the bank column,
+# and then by halving the longer side of their bounding box until a group
 # holds at most clock_group_size registers within clock_group_span um
 # (half perimeter). Every group beyond the first gets a clone of the gate
 # with the same clock, enable and test enable, and each gate stands at its
@@ -69,7 +70,15 @@ foreach gate $clock_gates {
     lappend sinks [list $iterm $x $y]
   }
   if {![llength $sinks]} continue
-  set groups [split_group $sinks]
+  set by_region {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    dict lappend by_region [clock_region $x $y] $sink
+  }
+  set groups {}
+  dict for {region region_sinks} $by_region {
+    set groups [concat $groups [split_group $region_sinks]]
+  }
   $gate swapMaster $gate_master
 
   lassign [$gate getLocation] old_x old_y

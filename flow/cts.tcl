@@ -28,7 +28,98 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Clock gates at their registers
 # ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] clock_gates.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+# In run layout_r5 the tree builder's H-tree points fell on the column of
+# low banks, so the upper tree crossed it three times between the root and
+# one leaf, about 200 ps each on global route parasitics. The clk sinks are
+# therefore split by clock region, and a trunk of BUFx12 repeaters runs
+# from a root at the clk pin along the south band and then north to each
+# region's sink centroid, where the region's driver stands. The tree
+# builder grows one tree from each driver, so the clock crosses the column
+# only in the trunk. Repeaters stand at most 75 um apart, so a segment's
+# wire delay, which hardly changes with the corner, stays near 15 ps.
+set db            [ord::get_db]
+set trunk_master  [$db findMaster BUFx12_ASAP7_75t_L]
+set trunk_spacing 75000
+set trunk_index   0
+
+proc trunk_buffer {source x y} {
+  global block trunk_master trunk_index
+  set inst [odb::dbInst_create $block $trunk_master clock_trunk_$trunk_index]
+  set net  [odb::dbNet_create $block clock_trunk_net_$trunk_index]
+  incr trunk_index
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+set clk_net   [[$block findBTerm clk] getNet]
+set clk_box   [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set root_x    [$clk_box xMin]
+set root_y    [expr {[$clk_box yMax] + 1000}]
+set root_net  [trunk_buffer $clk_net $root_x $root_y]
+set trunk_nets [list $root_net]
+
+set region_sinks {}
+foreach iterm [$clk_net getITerms] {
+  if {![$iterm isInputSignal] || [string match clock_trunk_* [[$iterm getInst] getName]]} continue
+  dict lappend region_sinks [inst_region [$iterm getInst]] $iterm
+}
+
+set region_nets {}
+dict for {region sinks} $region_sinks {
+  set sx 0
+  set sy 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set cx [expr {$sx / [llength $sinks]}]
+  set cy [expr {$sy / [llength $sinks]}]
+  set horizontal [expr {abs($cx - $root_x)}]
+  set length     [expr {$horizontal + abs($cy - $root_y)}]
+  set stages     [expr {max(1, int(ceil($length / double($trunk_spacing))))}]
+  set source     $root_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set distance [expr {$length * $stage / double($stages)}]
+    if {$distance <= $horizontal} {
+      set x [expr {$root_x + ($cx > $root_x ? $distance : -$distance)}]
+      set y $root_y
+    } else {
+      set x $cx
+      set y [expr {$root_y + ($cy > $root_y ? 1 : -1) * ($distance - $horizontal)}]
+    }
+    set source [trunk_buffer $source $x $y]
+    if {$stage < $stages} { lappend trunk_nets $source }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  lappend region_nets $source
+  puts [format "clock trunk: region %s, %d sinks, driver at (%.1f, %.1f) um, %.1f um from the root in %d stages" \
+    $region [llength $sinks] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] [expr {$length / 1000.0}] $stages]
+}
+detailed_placement
+
+# The tree builder grows trees only on the nets it is given: the region
+# drivers' nets and every clock gate's output.
+set tree_nets {}
+foreach net $region_nets { lappend tree_nets [$net getName] }
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -42,18 +133,26 @@ source [file join [file dirname [info script]] clock_gates.tcl]
 set_wire_rc -clock -resistance 3.3e-02 -capacitance 1.73e-01
 estimate_parasitics -placement
 
-# The gated branches of the slices came out 140 ps after the ungated ones
-# without level balancing (runs/cts_macro_clock_lead.rst).
+# The builder reports -balance_levels obsolete (CTS-0132), and the trees
+# of the regions and the gates are built apart, so the branch balance
+# below sets their levels against each other.
 clock_tree_synthesis \
+  -clk_nets [join $tree_nets] \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -balance_levels \
   -apply_ndr root_only \
   -repair_clock_nets
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# The trunk keeps the tree builder's non-default rule, as its root nets do
+set clock_rule [lindex [$block getNonDefaultRules] 0]
+if {$clock_rule ne ""} {
+  foreach net $trunk_nets { $net setNonDefaultRule $clock_rule }
+}
+puts "clock trunk: [llength $trunk_nets] trunk nets, rule [expr {$clock_rule eq "" ? "none" : [$clock_rule getName]}]"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -71,13 +170,10 @@ estimate_parasitics -placement
 # branch can feed itself. Moving many branches to distant taps at once did
 # not converge, since each new long connection brought repeaters of its
 # own.
-source [file join [file dirname [info script]] clock_balance.tcl]
-
 set balance_window   15.0
 set balance_delay    30.0
 set balance_distance 150.0
 set balance_index    0
-set db               [ord::get_db]
 
 set branch_registers {}
 # The target is a percentile of the branches' median arrivals. The 90th
@@ -149,6 +245,7 @@ for {set round 1} {$round <= 5} {incr round} {
       lassign $tap tap_net tap_pin x y
       set distance [expr {(abs($x - $bx) + abs($y - $by)) / 1000.0}]
       if {$distance > $balance_distance} continue
+      if {[clock_region $x $y] ne [clock_region $bx $by]} continue
       set arrival [expr {[dict get $tap_arrival $tap_net] + 0.2 * $distance}]
       set cost    [expr {abs($need - $arrival)}]
       if {$cost < $best_cost} {
@@ -293,6 +390,7 @@ for {set round 1} {$round <= 5} {incr round} {
     set best_cost 1e30
     foreach tap $tree_nets {
       lassign $tap tap_net tap_pin x y
+      if {[clock_region $x $y] ne [clock_region $bx $by]} continue
       set arrival [get_property $tap_pin arrival_max_rise]
       if {$arrival > $need} continue
       # 1 ps of surplus lead is worth 1 um of clock wire

@@ -35,7 +35,8 @@ foreach inst [$block getInsts] {
 # takes a net with a register for a leaf and gives it the signal layers,
 # so in run layout_r3 such a net ran on M2 and M3 for 100 um and brought
 # a BIST register of bank pair 1 in 366 ps after its driver. Each such
-# register moves to the nearest leaf buffer's net within 40 um.
+# register moves to the nearest leaf buffer's net within 40 um in its own
+# clock region.
 set branch_registers {}
 lassign [clock_branches] taps branches
 set leaf_nets {}
@@ -56,6 +57,7 @@ foreach tap $taps {
     set best_distance 40000
     foreach leaf $leaf_nets {
       lassign $leaf leaf_net x y
+      if {[clock_region $x $y] ne [clock_region $rx $ry]} continue
       set distance [expr {abs($x - $rx) + abs($y - $ry)}]
       if {$distance < $best_distance} {
         set best_distance $distance
