@@ -135,11 +135,13 @@ straps under the pad, at the pad's centre and 8 um either side
 The specification's static IR limit is 3% at 1.25 times the peak workload
 power. The block's share of it is the whole 3%, measured from its bumps to
 its cell rails, and the switch top level must add its own drop ahead of
-the bumps. On ``layout_r2`` the block alone drops 6.61% on VDD and 4.92%
-on VSS at 1.25 times the workload power, both at the register files on the
-west edge (``runs/ir_report_r2.txt``). These figures are an estimate,
-since the macros' power comes from their typical-only views, and the limit
-is not met yet.
+the bumps. On the routed database of ``layout_r5``, at 1.25 times the
+workload power, the block alone drops at most 2.41% on VDD, at the bitmap
+register file on the west edge, and 1.93% on VSS, at the state register
+file and the row at y = 51.8 um east of the bank block
+(``runs/ir_report_r5.txt``, scaled from the sign-off run of section 6 of
+``runs/layout_r5.rst``). These figures are an estimate, since the macros'
+power comes from their typical-only views.
 
 5. Clocks
 =========
