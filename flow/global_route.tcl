@@ -55,22 +55,6 @@ file delete {*}[glob -nocomplain $build_dir/5_1_congestion*.rpt]
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.15
-
-# Bank block mouth
-# The detailed route of run layout_r5 left 94% of its open markers within
-# 20 um of the south mouth of the slice channel, where the global route had
-# filled M3, M5 and M7 to 0.99 (runs/route_map_r5.rst). A third of every
-# layer's capacity there is held back, so the router takes pair 2's bank
-# wires to the cells below the banks over the macros instead.
-set dbu       [$block getDbUnitsPerMicron]
-set low_bank  [[$block findInst {u_slice\[2\].u_pair.u_bank_low.u_macro}] getBBox]
-set high_bank [[$block findInst {u_slice\[2\].u_pair.u_bank_high.u_macro}] getBBox]
-set mouth [list [expr {[$low_bank xMax] / double($dbu) - 5.0}] [expr {[$low_bank yMin] / double($dbu) - 12.0}] \
-                [expr {[$high_bank xMin] / double($dbu) + 10.0}] [expr {[$low_bank yMin] / double($dbu) + 8.0}]]
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_region_adjustment $mouth -layer $layer -adjustment 0.33
-}
-puts "global route: capacity at the channel mouth ($mouth um) held back by a third"
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 

@@ -37,7 +37,9 @@ set block [ord::get_db_block]
 # (runs/route_map_r5.rst). A soft blockage keeps the placer's logic out of
 # the 20 um below the mouth, so the spill lands under the banks, which the
 # bank wires can reach over the macros on M5 to M7, and the mouth carries
-# only through wires.
+# only through wires. With it, global route of run layout_r7 ended without
+# overflow. Holding back a third of the router's capacity at the mouth as
+# well left overflow there for 80 minutes (runs/layout_r6.rst).
 set dbu        [$block getDbUnitsPerMicron]
 set low_bank   [$block findInst {u_slice\[2\].u_pair.u_bank_low.u_macro}]
 set high_bank  [$block findInst {u_slice\[2\].u_pair.u_bank_high.u_macro}]
