@@ -274,3 +274,51 @@ database exists, so hold was not repaired and the final stage, the GDS,
 DRC, LVS and the full sign-off run were not run on ``layout_r5``. The
 ECO's detailed route needs fewer threads, or the parasitics released
 before it.
+
+8. ECO route memory and sign-off without the ECO
+================================================
+
+The ECO was split so that each round's detailed route runs in a session
+of its own, without the extracted parasitics (commit cf53285). Its clock
+round wrote its database with the global route guides of all 1,753
+rerouted nets (none missing), and its route session, at 8 threads, reached
+43.5 GB during its first pass, about what the first detailed route took
+at 14 threads. The router's memory on this design therefore does not
+follow the thread count, and an ECO route needs the machine to itself
+as much as a full route does. The session was stopped to make room for
+the runs of ``layout_r6`` and ``layout_r7``.
+
+The ECO stages were then run with ``FLOW_ECO_SKIP=1``, which passes the
+routed database through with its extraction, and the final stage wrote
+the GDS. The full sign-off run took 7,598 s at 3 cores:
+
+.. code-block:: text
+
+   signoff run signoff/sussexite_agg.toml -D flow=build/flow --record -j 3 --out build/signoff/full_r5
+   SIGNOFF FAIL sussexite_agg (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical
+
+Function, equivalence, crossings, gate-level simulation, placement, grid,
+macros, power, IR, corners, parasitics, constraints, exceptions, mutants
+and goals pass on this final netlist. The record item failed only because
+the pending row that covered the old ``runs/signoff.csv`` had nothing left
+under it, and the row was removed. The open items compare with
+``layout_r2`` as follows.
+
+================ ============================== ===============================
+Item             ``layout_r2``                  ``layout_r5``, no ECO
+================ ============================== ===============================
+lvs              418 shorts, 11 wires missing   46 shorts, none missing
+                 from the GDS
+drc              M2.S.6 774, M3.S.6 3,973       M2.S.6 878, M3.S.6 4,077
+slack            setup -396.4 ps, hold          setup -89.6 ps, hold -115.5 ps
+                 -493.8 / -431.3 ps             slow and -85.4 ps fast
+clocks           port registers 209.7 ps from   port registers 70.1 ps from
+                 their mean, clock slew 282 ps  their mean, clock slew 160.7 ps
+electrical       1,366 pins over the slew limit 295 pins over the slew limit,
+                 (worst 1.281 ns)               worst 635.7 ps
+================ ============================== ===============================
+
+The LVS shorts and the DRC markers are the router's open violations, and
+the worst slews are at two leaf buffers of the old tree whose wires crossed
+the bank column. The project's own checks and the hand-off views on this
+database are in ``runs/checks_r5.rst``.
