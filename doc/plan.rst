@@ -319,11 +319,13 @@ unless a corner is named.
   clock never crosses it above the bank block's floor. The trunk nets
   carry the tree builder's non-default rule (double spacing).
 * Levels and buffers. Every tree buffer is a BUFx12 in LVT. The tree
-  builder grows one tree from each region driver and one from each clock
-  gate, and no other net. On the placement of run layout_r5 the trunk
+  builder grows one tree from each region driver, one from ``ring_clk``'s
+  pin and one from each clock gate, and no other net. On the placement of run layout_r5 the trunk
   had 2 stages to S (98 um), 2 to C (137 um) and 3 to W (186 um), and the
-  branches' median arrivals spread from 292 to 435 ps on placement
-  estimates (393 to 625 ps with the tree builder's single H-tree). The
+  branches' median arrivals spread from 288 to 425 ps on placement
+  estimates in run layout_r7 (393 to 625 ps with the tree builder's
+  single H-tree), and on global route parasitics the slowest clock wire
+  took 74 ps (about 200 ps for each column crossing before). The
   router holds only nets without registers to the clock layers (M4 to M7),
   so leaf nets run on M2 and M3, and clock wires are estimated with the mix
   that the global route of run layout_r3 gave them, 33 ohm/um and

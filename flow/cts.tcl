@@ -112,8 +112,10 @@ dict for {region sinks} $region_sinks {
 detailed_placement
 
 # The tree builder grows trees only on the nets it is given: the region
-# drivers' nets and every clock gate's output.
-set tree_nets {}
+# drivers' nets, ring_clk's net and every clock gate's output. Left out in
+# run layout_r7, ring_clk's 433 registers hung on its pin's net, 244.7 ps
+# apart on global route parasitics.
+set tree_nets [list [[[$block findBTerm ring_clk] getNet] getName]]
 foreach net $region_nets { lappend tree_nets [$net getName] }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -1,0 +1,170 @@
+=====================================================
+Runs layout_r6 and layout_r7: clock regions and mouth
+=====================================================
+
+1. Runs
+=======
+
+Both runs start from the floorplan of ``layout_r5`` (synthesis and
+floorplan unchanged) and were built to global route at 6 threads, beside
+the sign-off run of ``layout_r5`` (``runs/checks_r5.rst``). They test two
+changes that follow from ``layout_r5``:
+
+* Clock regions and trunk (commit 7b91ebd, plan section 8). The ``clk``
+  sinks are split into three regions by the column of low banks, a
+  BUFx12 trunk runs from a root at the pin to a driver at each region's
+  sink centroid, and the tree builder grows one tree per region driver
+  and per clock gate. Branches, macro buffers and registers hang only on
+  nets of their own region, and the chains are chosen against both
+  corners on global route parasitics.
+* Channel mouth (commit eb2d20b). A soft placement blockage below the
+  south mouth of the bank block's slice channel, 10 um deep in
+  ``layout_r6`` and 20 um in ``layout_r7``, and a third of the global
+  route capacity held back in the box x 85.5 to 130.5 um, y 39.8 to
+  59.8 um, where 94% of ``layout_r5``'s routing markers lay
+  (``runs/route_map_r5.rst``).
+
+The global route of ``layout_r6`` was run twice. The first run read the
+global route script as it was being edited for the region adjustment.
+OpenROAD reads a stage's main script as it goes, so after the 20 minute
+route it went on in the middle of a line of the new text and stopped
+("extra characters after close-quote") before writing its database. Its
+log kept the router's final table, which is the figure without the region
+adjustment. The second run used the committed script. A stage script is
+now never edited while a stage runs it.
+
+2. Placement
+============
+
+The pair 2 bank read data loads were counted by where they sit. The
+blockage moves them out from under the mouth, mostly to below the banks
+and to the strips west and east of the bank block.
+
+=============================== ============ ============ ============
+Pair 2 read data                ``layout_r5`` ``layout_r6`` ``layout_r7``
+=============================== ============ ============ ============
+Blockage below the mouth        none         10 um        20 um
+Nets with a load south of it    363          301          274
+Loads under the mouth           466          218          47
+Loads under the two banks       853          892          880
+Setup WNS after placement       +7.1 ps      +0.6 ps      +11.2 ps
+Cell area after placement       11,898 um2   11,912 um2   11,942 um2
+=============================== ============ ============ ============
+
+3. Clock tree
+=============
+
+The trunk was built as planned. Lines of the tree stage of ``layout_r7``:
+
+.. code-block:: text
+
+   clock gates: 29 gates, 188 clones added
+   clock trunk: region S, 1087 sinks, driver at (164.4, 63.5) um, 98.5 um from the root in 2 stages
+   clock trunk: region C, 114 sinks, driver at (100.6, 120.7) um, 147.0 um from the root in 2 stages
+   clock trunk: region W, 2523 sinks, driver at (27.7, 89.2) um, 188.5 um from the root in 3 stages
+   clock trunk: 5 trunk nets, rule CTS_NDR_0
+   branch medians before balance, 513 branches, 0/10/25/50/75/90/100%: 288 349 366 406 416 419 425 ps
+
+With one H-tree over the whole L (``layout_r4`` and ``layout_r5``) the
+branch medians spread from 393 to 625 ps on placement estimates. With the
+regions they spread from 288 to 425 ps, and the register median arrival
+fell from 520.7 to 426.3 ps slow and from 287.3 to 230.0 ps fast. The tree
+builder reports ``-balance_levels`` obsolete (CTS-0132), so the flag was
+taken out. The tree stage's figures on placement estimates are listed
+below.
+
+=============================== ============ ============ ============
+Tree stage                      ``layout_r5`` ``layout_r6`` ``layout_r7``
+=============================== ============ ============ ============
+Setup WNS, slow                 -4.6 ps      +0.1 ps      +0.2 ps
+Hold WNS, slow                  +10.9 ps     +13.1 ps     +10.6 ps
+Hold WNS, fast                  -21.0 ps     +9.7 ps      +4.0 ps
+Cells                           83,884       80,875       81,630
+Cell area                       13,040 um2   12,774 um2   12,860 um2
+Register median, slow           520.7 ps     406.4 ps     426.3 ps
+=============================== ============ ============ ============
+
+4. Global route
+===============
+
+The router's final table (GRT-0096) gave the overflow of each attempt.
+The capacity held back at the mouth made things worse: the router could
+not clear the mouth, took the non-default rule off two trunk nets there
+(GRT-0273, ``clock_trunk_net_3`` of the C leg and the root net), and
+started its 20 extra iterations again each time.
+
+================================ ============== ============ ==============
+Attempt                          Mouth capacity Overflow     Route time
+================================ ============== ============ ==============
+``layout_r6``, 10 um blockage    full           1 (M6)       21 min
+``layout_r6``, 10 um blockage    two thirds     stopped      over 60 min
+``layout_r7``, 20 um blockage    two thirds     stopped      over 80 min
+``layout_r7``, 20 um blockage    full           0            16 min
+================================ ============== ============ ==============
+
+The one overflowing edge of ``layout_r6`` lay over pair 1's low bank, 4 um
+from its pin edge (x = 86.1 um, y = 107.7 um), on M6, with pair 1's read
+data running west over the bank. The held-back capacity was taken out of
+the flow again (commit e7376c5), and ``layout_r7`` went on with the last
+attempt, in which the router kept the non-default rule on all 19 trunk and
+root nets. The global route stages of ``layout_r7`` ran from a copy of the
+flow scripts in a folder of its own, identical to commit e7376c5 except
+for comments.
+
+5. Clock on global route parasitics
+===================================
+
+The slowest clock wires on global route parasitics now take tens of
+picoseconds, where the column crossings of ``layout_r5`` took about
+200 ps:
+
+.. code-block:: text
+
+   clock wire: clknet_leaf_21_clock_trunk_net_2_regs      74.0 ps to its latest load,   13 loads
+   clock wire: macro_clock_root_net                       41.0 ps to its latest load,    1 loads
+   clock wire: net14029                                   31.8 ps to its latest load,    2 loads
+   global route clock: target 438.2 ps reached by delay for 95% of branches
+   clock balance: target 438.2 ps slow, 233.8 ps fast, stage 28.4 / 14.4 ps, 114 of 513 branches to change, 1 late without a chain
+   global route clock round 4: 5 chains changed, 0 branches moved
+
+The project's clock tree check on the stage's database and SPEF
+(``5_1_clock``) gave the figures below.
+
+.. code-block:: text
+
+   PASS clk slow register skew               42.0 ps (at most 100 ps)
+   PASS clk slow port register offset        20.6 ps from their mean over 1811 registers (at most 50 ps)
+   PASS clk fast register skew               27.2 ps (at most 50 ps)
+   PASS clk fast port register offset        12.4 ps from their mean over 1811 registers (at most 25 ps)
+   PASS clk slow insertion delay             455.6 ps (at most 600 ps)
+   FAIL ring_clk slow register skew          244.7 ps (at most 100 ps)
+   FAIL ring_clk slow port register offset   77.6 ps from their mean over 84 registers (at most 50 ps)
+   FAIL ring_clk fast register skew          154.0 ps (at most 50 ps)
+   FAIL ring_clk fast port register offset   62.7 ps from their mean over 84 registers (at most 25 ps)
+   PASS clk fast macro clock lead            41.5 ps least (at least 40 ps)
+   FAIL clk slow macro clock lead            117.8 ps most (at most 110 ps)
+
+Every ``clk`` figure of the plan's table now passes on global route
+parasitics except the slow macro lead, for the first time. The state
+register file leads by 114.8 ps slow and 43.0 ps fast, and one more chain
+stage (14.3 ps fast) would take its fast lead under 40 ps, which is the
+case of the review's row 29. ``ring_clk`` got no tree at all: the tree
+builder grows trees only on the nets it is given, and its net was not
+among them, so its 133 direct sinks hung on the pin's net. The tree stage
+now gives it ring_clk's net as well (run ``layout_r8``).
+
+============================== ============= =============
+Figure, global route           ``layout_r5`` ``layout_r7``
+parasitics, ``clk``
+============================== ============= =============
+Hold WNS before the clock      -358.8 ps     -18.1 ps
+stage, slow
+Hold WNS before the clock      -329.2 ps     -78.3 ps
+stage, fast
+Branch target, slow            795.4 ps      438.2 ps
+Register skew, slow / fast     93.8 / 100.5  42.0 / 27.2
+Port registers, slow / fast    24.9 / 50.5   20.6 / 12.4
+Insertion delay, slow          826.7 ps      455.6 ps
+Macro lead, fast least         42.7 ps       41.5 ps
+Macro lead, slow most          108.0 ps      117.8 ps
+============================== ============= =============
