@@ -44,6 +44,15 @@ layout_r5, reach target    GR        -457.0 ps  --          -244.5 ps  3        
 layout_r5, branch moves    GR        -459.5 ps  -33,841 ps  -86.7 ps   3          --    13,301 um2   ``layout_r5.rst``
 layout_r5, GR repair       GR        -54.1 ps   -2,550 ps   -122.7 ps  3          --    13,420 um2   ``layout_r5.rst``
 layout_r5, extracted       routed    -89.6 ps   -3,777 ps   -115.5 ps  3          2125  13,420 um2   ``layout_r5.rst``
+layout_r5, sign-off no ECO routed    -89.6 ps   -2,671 ps   -115.5 ps  7          2125  13,426 um2   ``layout_r5.rst``
+layout_r6 (10 um blockage) placed    +0.6 ps    0           -10.3 ps   --         --    11,912 um2   ``layout_r6.rst``
+layout_r6                  CTS       +0.1 ps    0           +9.7 ps    --         --    12,774 um2   ``layout_r6.rst``
+layout_r6, GR              GR        -371.7 ps  -51,122 ps  -117.3 ps  1          --    12,774 um2   ``layout_r6.rst``
+layout_r7 (20 um blockage) placed    +11.2 ps   0           -5.3 ps    --         --    11,942 um2   ``layout_r6.rst``
+layout_r7                  CTS       +0.2 ps    0           +4.0 ps    --         --    12,860 um2   ``layout_r6.rst``
+layout_r7, GR parasitics   GR        -1003.9 ps -36,791 ps  -78.3 ps   0          --    12,860 um2   ``layout_r6.rst``
+layout_r7, clock balanced  GR        -1008.3 ps -44,188 ps  -78.3 ps   0          --    12,878 um2   ``layout_r6.rst``
+layout_r7, GR repair       GR        -3.6 ps    -19 ps      -78.3 ps   0          --    13,000 um2   ``layout_r6.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair
