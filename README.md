@@ -29,71 +29,60 @@ macros' typical-only views and is an estimate.
 | Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan stage of `layout_r2` to `layout_r4` |
 | Port to bank write | at most 6 cycles | 5 cycles (RTL assertion) | every bench run |
 | Release arbitration | 1 cycle, grant and flag clear | 1 cycle (RTL assertion) | every bench run |
-| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: -89.6 ps extracted before the ECO, -54.1 ps on global route parasitics after repair (`layout_r5`) | `layout_r5`, 894579d |
-| Hold, both corners | 8 ps uncertainty | open: -115.5 / -85.4 ps extracted; the ECO that repairs hold was killed for memory (`layout_r5`) | `layout_r5`, 894579d |
-| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: on global route parasitics slow skew 93.8 ps, port registers 24.9 ps and both macro leads pass, fast skew 100.5 ps, fast port registers 50.5 ps and insertion 826.7 ps do not; extracted, skew 153.2 / 100.6 ps, port registers 55.6 / 57.1 ps, macro lead 34.7 ps fast and 113.9 ps slow | `layout_r5`, 894579d |
-| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers up to 209.7 ps from their mean extracted | `layout_r2` sign-off |
+| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: -89.6 ps in the sign-off run of `layout_r5` without its ECO; -3.6 ps on global route parasitics after repair in `layout_r7` | `layout_r5` sign-off, 894579d; `layout_r7`, e7376c5 |
+| Hold, both corners | 8 ps uncertainty | open: -115.5 / -85.4 ps in the sign-off run of `layout_r5` (no hold repair); -18.1 / -78.3 ps on global route parasitics in `layout_r7`, repaired only in the ECO | `layout_r5` sign-off; `layout_r7`, e7376c5 |
+| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: with clock regions, on global route parasitics, `clk` skew 42.0 / 27.2 ps, port registers 20.6 / 12.4 ps, insertion 455.6 ps and fast macro lead 41.5 ps pass; slow macro lead 117.8 ps fails, and `ring_clk` had no tree (fixed in 3d2ca66, run `layout_r8`); not yet measured extracted | `layout_r7`, e7376c5 |
+| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers up to 70.1 ps from their mean (sign-off bound 50 ps) | `layout_r5` sign-off |
 | SLVT share | at most 28% of cells | 8.0% after the tree | `layout_r3`, e69ae06 |
 | Starting utilization | 54% | 53.95% over the L core | floorplan, every run |
 | Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | passes: 1.93% VDD, 1.54% VSS at 95.13 mW on the routed layout before the ECO; 2.41% at 1.25 x (`runs/ir_report_r5.txt`) | `--only power,ir` on `layout_r5`, 894579d |
-| Global route | no overflow | open: 3 overflowing edges at pair 2's channel mouth (25 in `layout_r2`) | `layout_r5`, 894579d |
-| Routing and DRC | clean | open: 2,125 router violations after 6 passes (7,098 after 3 in `layout_r2`); DRC not run on it | `layout_r5`, 894579d |
-| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 83,884 after the tree | `layout_r4` |
+| Global route | no overflow | met: 0 overflowing edges (7 in `layout_r5` by the router's own table) | `layout_r7`, e7376c5 |
+| Routing and DRC | clean | open: `layout_r5` left 2,125 router violations after 6 passes, and its sign-off DRC M3.S.6 4,077 and M2.S.6 878 and LVS 46 shorts, all from them; `layout_r7`'s detailed route was still running at this commit | `layout_r5` sign-off, 894579d |
+| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,630 after the tree | `layout_r7` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | sign-off, `layout_r2` run |
 | Mutants | 85% of 30, 70% of 20 in control | pass | sign-off, `layout_r2` run |
 
 ## Status
 
 The design is **not signed off**. The newest full sign-off run is of
-``layout_r2`` (`runs/signoff.csv`). It passes the function, logic and
-constraint checks on the final netlist, placement, grid, macros, antennas
-and power, and leaves routing, DRC, LVS, slack, clocks, electrical and IR
-drop open. IR drop has since passed on the routed `layout_r5`. Each open item is listed in `signoff/pending` with its best
-figure.
+`layout_r5`'s routed database without its ECO (`runs/layout_r5.rst`,
+section 8, and `runs/signoff.csv`). It passes the function, logic,
+equivalence, crossing, gate-level, constraint, placement, grid, macro,
+power and IR checks on the final netlist, and leaves routing, DRC, LVS,
+slack, clocks and electrical open. LVS is down to 46 shorts from the
+router's open violations, and no wire of the database is missing from
+the GDS any more. Each open item is listed in `signoff/pending` with its
+best figure.
 
 Since then the following has changed, each with its record in `runs/`.
 
-* The register files have a grid of their own, which took the static drop
-  of `layout_r2`'s cells from 5.29% to 1.88% in a trial (`ir_grid.rst`).
-  On the routed `layout_r5` the IR check passes at 1.93% (`layout_r5.rst`).
-* The GDS keeps the router's short wire ends, which had dropped 11 slivers
-  from the stream (`route_map_r2.rst`). The abstract's obstructions follow
-  the L, so the notch stays free (`views_r2.rst`).
-* Global placement runs without the scan enable net's 15,007 pins, which
-  took it from 1,715 s to 637 s (`place_runtime.rst`), and a CI dry run of
-  commit 596bb48 with an empty HOME passed in 21 min 0 s.
-* Global routing derates M2 and M3 more, which took its overflow from 25
-  to 3 edges (`layout_r4.rst`).
-* The clock tree has a designed structure (plan, section 8): gates cloned
-  at their register groups, macro clocks from upper tree nets with their
-  lead trimmed by delay chains, the trunk's non-default rule kept through
-  routing, and branch chains set again on global route parasitics. Two
-  reviews found 24 faults, listed in `doc/design_review.rst`.
-* On global route parasitics the branches are brought to the lowest
-  target that delay chains reach for 95% of them, and a branch still late
-  without its chain moves to an earlier upper tree net within 60 um. In
-  `layout_r5` this took hold from -358.8 to -86.7 ps and met the plan's
-  slow skew, port register and macro lead bounds before routing
-  (`layout_r5.rst`).
-* Hold is repaired in the ECO on extracted parasitics. On global route
-  parasitics each hold buffer re-ran the router's overflow count over the
-  whole grid, so the repair made no progress (`layout_r5.rst`).
+* The clock is split into three regions by the column of low banks (plan,
+  section 8). A BUFx12 trunk with repeaters at most 75 um apart runs from
+  the pin to each region's driver, and each region gets its own tree, so
+  the clock crosses the column only in the trunk. On global route
+  parasitics of `layout_r7` every `clk` figure of the plan passes except
+  the slow macro lead (skew 42.0 ps slow and 27.2 ps fast, insertion
+  455.6 ps, against 93.8 / 100.5 ps and 826.7 ps in `layout_r5`), and hold
+  before repair is -78.3 ps where it was -358.8 ps. A third review of the
+  clock structure is in `doc/design_review.rst`, rows 25 to 37.
+* 94% of `layout_r5`'s routing markers lay within 20 um of the bank block
+  channel's south mouth (`route_map_r5.rst`), where pair 2's logic spills
+  south of its banks. A soft placement blockage below the mouth moves the
+  spill under the banks, and `layout_r7`'s global route ends with no
+  overflow. The overflow figure is now read from the router's own table,
+  since its congestion report had left out four M6 edges.
+* The ECO runs each round's detailed route in a session of its own. The
+  router still took 43.5 GB at 8 threads, so an ECO route, like a full
+  one, runs with nothing large beside it.
+* `ring_clk` got no tree in `layout_r7`, because the tree builder now
+  builds only the nets it is given. It is given `ring_clk` as well since
+  3d2ca66 (run `layout_r8`).
 
-The clock is still the main open work. The tree builder's upper levels
-cross the column of low banks several times, and each crossing took
-about 200 ps on global route parasitics in `layout_r5`. Balancing around
-it raised the insertion delay to 826.7 ps (plan: 600 ps), which costs
-setup on every port path, and leaves the fast corner unbalanced (skew
-100.5 ps against 50 ps), since delay chains shrink at the fast corner and
-wires do not. The next change is the tree's topology: subtrees on each
-side of the bank column, joined by one crossing on M6 and M7. Routing is
-also open: 3 overflowing edges at the mouth of pair 2's slice channel and
-2,125 violations after six passes of detailed routing. The ECO of
-`layout_r5` was killed for memory in its detailed route (49 GB at 12
-threads), so that run has no hold repair, GDS or full sign-off run. The hand-off
-timing models cannot reproduce the block's port timing within 10 ps, a
-limit of the model writer, so the top level times the block flat from its
-netlist and SPEF (`doc/integration.rst`).
+The next work is `layout_r7`'s (or `layout_r8`'s) detailed route without
+escape variables, its ECO for hold, and a full sign-off run on it. The
+hand-off timing models still cannot reproduce the block's port timing (a
+limit of the model writer, `runs/checks_r5.rst`), so the top level times
+the block flat from its netlist and SPEF (`doc/integration.rst`).
 
 RTL freeze is declared at commit f6cab22 (interface specification, section
 12). The outline is a die of 307.584 x 192.240 um with the northeast
@@ -141,7 +130,12 @@ an input changes, and each saves its database under `build/flow/`.
 Detailed routing refuses to start on a global route with overflow unless
 `FLOW_ALLOW_OVERFLOW=1` is given, and `FLOW_DRT_END_ITER=N` bounds it (and
 the ECO rounds) at N + 1 passes. Global routing is three sessions: the
-route, the clock balance on its parasitics, and repair. The clock tree
+route, the clock balance on its parasitics, and repair. The ECO is five:
+the clock round's edits, its detailed route, the repair round's edits,
+its detailed route and the extracted figures, each route at
+`ECO_THREADS` (8 by default); `FLOW_ECO_SKIP=1` passes the routed
+database through unchanged. OpenROAD reads a stage's script as it runs
+it, so a script in `flow/` must not be edited while a stage uses it. The clock tree
 check reads the clock balance's database with its global route SPEF
 (`make check_clock_tree CHECK_DATABASE=5_1_clock
 CHECK_SPEF_SLOW=build/flow/5_1_clock_slow.spef
