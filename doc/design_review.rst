@@ -796,3 +796,19 @@ The findings are listed below.
      - Answer each remaining row in the plan, or give the reason for
        none.
      - As in rows 8, 11 to 13, 18 and 24.
+
+Run ``layout_r6`` stopped before its clock stage, and the structure was
+first measured in run ``layout_r7`` (same tree, deeper placement blockage
+at the channel mouth), with the own clock check on the global route
+parasitics of its clock stage (``runs/layout_r6.rst``, section 5). Its
+figures answer the rows as follows. Row 25: the regions balanced at both
+corners, with ``clk`` skew 42.0 ps slow and 27.2 ps fast. Row 26: the
+stage measured the chain stage at 28.4 ps slow and 14.4 ps fast, close to
+this review's 27.5 and 14.8 ps. Row 29: both register files missed the
+slow lead bound (117.8 and 114.8 ps) with fast leads of 45.8 and 43.4 ps,
+as predicted. Row 30: the port registers sat 20.6 ps slow and 12.4 ps fast
+from their mean, within the plan's bounds. Row 32: the insertion delay was
+455.6 ps. ``ring_clk`` received no tree in that run, because the tree
+builder was given only the ``clk`` region nets and the gates, which no row
+foresaw. Rows 27, 28, 31 and 33 to 37 were not measured by that run.
+Extracted figures will come from the first routed run of this structure.

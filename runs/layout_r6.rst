@@ -145,10 +145,14 @@ The project's clock tree check on the stage's database and SPEF
    FAIL clk slow macro clock lead            117.8 ps most (at most 110 ps)
 
 Every ``clk`` figure of the plan's table now passes on global route
-parasitics except the slow macro lead, for the first time. The state
-register file leads by 114.8 ps slow and 43.0 ps fast, and one more chain
-stage (14.3 ps fast) would take its fast lead under 40 ps, which is the
-case of the review's row 29. ``ring_clk`` got no tree at all: the tree
+parasitics except the slow macro lead, for the first time. The two
+register files lead by 117.8 ps (bitmap) and 114.8 ps (state) at the slow
+corner and by 45.8 and 43.4 ps at the fast one, so one more chain stage
+(14.3 ps fast) would take either under 40 ps, which is the case of the
+review's row 29. Pair 0's low bank leads by 110.4 ps slow and 54.7 ps
+fast, where one more stage would have fitted, so the stage's last chain
+round and the check did not read the same arrivals there. That was not
+traced. ``ring_clk`` got no tree at all: the tree
 builder grows trees only on the nets it is given, and its net was not
 among them, so its 133 direct sinks hung on the pin's net. The tree stage
 now gives it ring_clk's net as well (run ``layout_r8``).
