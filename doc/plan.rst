@@ -363,9 +363,11 @@ unless a corner is named.
 * Macro clocks. Each macro has a BUFx12 at its clock pins, fed from an
   upper tree net, never from a leaf net or a delay chain, chosen by its
   slow arrival. Its lead over the registers it exchanges data with (its own
-  pair's registers for a bank, all ``clk`` registers for a register file)
-  must be at least 40 ps at the fast corner and at most 110 ps at the slow
-  corner, aiming at 95 ps. A delay chain at the macro buffer's input trims
+  pair's registers for a bank, the slot tracker's registers for a register
+  file, which read and write it) must be at least 40 ps at the fast corner
+  and at most 110 ps at the slow corner, aiming at 95 ps. Measured against
+  all ``clk`` registers, as before run layout_r8, a file could not meet
+  both bounds with any chain length (review rows 5 and 29). A delay chain at the macro buffer's input trims
   the lead in each of the three balance steps.
 
 The tree must give the figures below on global route parasitics before

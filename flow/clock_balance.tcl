@@ -192,10 +192,13 @@ proc register_median {pattern property} {
   return [median $arrivals]
 }
 
+# A bank exchanges data with its own pair's registers, and a register file
+# with the slot tracker's.
 proc reference_pattern {macro} {
   if {[regexp {^u_slice\[(\d)\]\.u_pair\.} [string map {\\ ""} $macro] -> pair]} {
     return "u_slice\\\[$pair\\\].u_pair.*"
   }
+  if {[regexp {^u_(bitmap|state)_file\.} $macro]} { return u_slot_tracker.* }
   return *
 }
 

@@ -311,7 +311,7 @@ estimate_parasitics -placement
 # 11,990 hold buffers of the first layout_r2 trial sat behind the banks'
 # outputs (read_register and release_sums). A bank's lead is
 # measured against its own pair's registers, which sit on gated branches,
-# and a register file's against the median of all clk registers. A macro
+# and a register file's against the slot tracker's registers. A macro
 # clock root buffer is added beside the clk pin. Each macro gets a clock
 # buffer of its own beside its clock pins, fed from that root or from a net
 # of the ungated register tree, chosen by its slow arrival and moved round

@@ -172,3 +172,43 @@ Insertion delay, slow          826.7 ps      455.6 ps
 Macro lead, fast least         42.7 ps       41.5 ps
 Macro lead, slow most          108.0 ps      117.8 ps
 ============================== ============= =============
+
+6. Run layout_r8: ring_clk tree and file lead reference
+=======================================================
+
+``layout_r8`` starts from ``layout_r7``'s placement with two changes: the
+tree stage gives the tree builder ``ring_clk``'s net too (commit 3d2ca66),
+and a register file's clock lead is measured against the slot tracker's
+registers, which read and write it, instead of all ``clk`` registers, in
+the flow's chain steps and in the own clock check (review rows 5 and 29).
+The tree builder then reported ``Clock net "ring_clk_regs" for registers
+has 132 sinks`` and built its H-tree. The own clock check on the clock
+stage's global route parasitics:
+
+.. code-block:: text
+
+   clock     corner registers      min   median      max     skew  port regs port mean port offset
+   clk       slow       14551    416.0    435.8    456.2     40.2       1811     434.8       16.0
+   clk       fast       14551    217.5    232.9    243.8     26.3       1811     233.8       10.0
+   ring_clk  slow         433    154.7    170.5    175.1     20.4         84     157.9        3.1
+   ring_clk  fast         433     76.4     85.1     88.0     11.6         84      78.7        2.3
+   u_bitmap_file.u_macro                        wclk       115.0       46.1
+   u_state_file.u_macro                         wclk       111.5       43.3
+   PASS clk fast macro clock lead            41.1 ps least (at least 40 ps)
+   FAIL clk slow macro clock lead            115.0 ps most (at most 110 ps)
+
+Every figure of the plan's table passes for both clocks except the slow
+lead of the two register files, 115.0 and 111.9 ps. Against the slot
+tracker the files lead by 2 to 3 ps less than against all registers, and
+a chain stage (28 ps slow, 14 ps fast) is still too coarse to bring the
+slow lead under 110 ps while the fast lead stays over 40 ps. A finer trim
+(a smaller delay cell, or a tap chosen for both corners) is the next step
+there.
+
+The global route of ``layout_r8`` ended with 6 overflowing edges (1 on
+M3, 1 on M4, 4 on M5), against none for ``layout_r7`` on the same
+placement: one at each corner of the channel mouth (x 89.5 and 120.3 um,
+y 51.3 um), three at the inner corner of the L next to pair 0's high bank
+(x 153.3 um, y 95.8 um), and one over the edge of pair 1's low bank. The
+two runs differ only in ``ring_clk``'s tree and the chain lengths, so the
+router's result at the mouth is close to its capacity on this placement.

@@ -114,7 +114,7 @@ puts [format "%-20s %s" arrivals "rising clock edge, late at the slow corner, ea
 puts "bounds"
 puts "  register skew         at most 100 ps slow and 50 ps fast, per clock"
 puts "  insertion delay       at most 600 ps slow, per clock"
-puts "  macro clock lead      at least 40 ps fast and at most 110 ps slow, on the median of the bank's own pair's registers (register files: all clk registers)"
+puts "  macro clock lead      at least 40 ps fast and at most 110 ps slow, on the median of the bank's own pair's registers (register files: the slot tracker's)"
 puts "  port registers        within 50 ps slow and 25 ps fast of their own mean, per clock"
 
 # ----------------------------------------------------------------------------
@@ -161,9 +161,11 @@ foreach clock {clk ring_clk} {
       }
       lappend arrivals $arrival
       if {[dict exists $port_cells [get_full_name [$pin instance]]]} { lappend port_arrivals $arrival }
-      if {$clock eq "clk" &&
-          [regexp {^u_slice\[(\d)\]\.u_pair\.} [string map {\\ ""} [get_full_name [$pin instance]]] -> pair]} {
+      set name [string map {\\ ""} [get_full_name [$pin instance]]]
+      if {$clock eq "clk" && [regexp {^u_slice\[(\d)\]\.u_pair\.} $name -> pair]} {
         dict lappend pair_arrivals $corner,$pair $arrival
+      } elseif {$clock eq "clk" && [string match u_slot_tracker.* $name]} {
+        dict lappend pair_arrivals $corner,tracker $arrival
       }
     }
     if {[llength $missing]} {
@@ -212,10 +214,15 @@ foreach pin $macro_pins {
   foreach corner {slow fast} {
     set arrival [clock_arrival $pin clk $corner]
     if {$arrival eq ""} { cannot_run "macro clock pin [get_full_name $pin] has no $corner clk arrival" }
-    # A bank leads its own pair's registers, which sit on gated branches.
+    # A bank leads its own pair's registers, which sit on gated branches,
+    # and a register file the slot tracker's, which read and write it.
+    set macro [string map {\\ ""} [get_full_name [$pin instance]]]
     set reference [dict get $figures clk $corner median]
-    if {[regexp {^u_slice\[(\d)\]\.u_pair\.} [string map {\\ ""} [get_full_name [$pin instance]]] -> pair]} {
-      if {![dict exists $pair_arrivals $corner,$pair]} { cannot_run "no registers of pair $pair" }
+    set pair ""
+    if {[regexp {^u_(bitmap|state)_file\.} $macro]} { set pair tracker }
+    regexp {^u_slice\[(\d)\]\.u_pair\.} $macro -> pair
+    if {$pair ne ""} {
+      if {![dict exists $pair_arrivals $corner,$pair]} { cannot_run "no $pair registers for [get_full_name $pin]" }
       set reference [median [dict get $pair_arrivals $corner,$pair]]
     }
     set lead [expr {$reference - $arrival}]
