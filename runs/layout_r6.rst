@@ -40,16 +40,16 @@ The pair 2 bank read data loads were counted by where they sit. The
 blockage moves them out from under the mouth, mostly to below the banks
 and to the strips west and east of the bank block.
 
-=============================== ============ ============ ============
+=============================== ============= ============= =============
 Pair 2 read data                ``layout_r5`` ``layout_r6`` ``layout_r7``
-=============================== ============ ============ ============
-Blockage below the mouth        none         10 um        20 um
-Nets with a load south of it    363          301          274
-Loads under the mouth           466          218          47
-Loads under the two banks       853          892          880
-Setup WNS after placement       +7.1 ps      +0.6 ps      +11.2 ps
-Cell area after placement       11,898 um2   11,912 um2   11,942 um2
-=============================== ============ ============ ============
+=============================== ============= ============= =============
+Blockage below the mouth        none          10 um         20 um
+Nets with a load south of it    363           301           274
+Loads under the mouth           466           218           47
+Loads under the two banks       853           892           880
+Setup WNS after placement       +7.1 ps       +0.6 ps       +11.2 ps
+Cell area after placement       11,898 um2    11,912 um2    11,942 um2
+=============================== ============= ============= =============
 
 3. Clock tree
 =============
@@ -73,16 +73,16 @@ builder reports ``-balance_levels`` obsolete (CTS-0132), so the flag was
 taken out. The tree stage's figures on placement estimates are listed
 below.
 
-=============================== ============ ============ ============
+=============================== ============= ============= =============
 Tree stage                      ``layout_r5`` ``layout_r6`` ``layout_r7``
-=============================== ============ ============ ============
-Setup WNS, slow                 -4.6 ps      +0.1 ps      +0.2 ps
-Hold WNS, slow                  +10.9 ps     +13.1 ps     +10.6 ps
-Hold WNS, fast                  -21.0 ps     +9.7 ps      +4.0 ps
-Cells                           83,884       80,875       81,630
-Cell area                       13,040 um2   12,774 um2   12,860 um2
-Register median, slow           520.7 ps     406.4 ps     426.3 ps
-=============================== ============ ============ ============
+=============================== ============= ============= =============
+Setup WNS, slow                 -4.6 ps       +0.1 ps       +0.2 ps
+Hold WNS, slow                  +10.9 ps      +13.1 ps      +10.6 ps
+Hold WNS, fast                  -21.0 ps      +9.7 ps       +4.0 ps
+Cells                           83,884        80,875        81,630
+Cell area                       13,040 um2    12,774 um2    12,860 um2
+Register median, slow           520.7 ps      406.4 ps      426.3 ps
+=============================== ============= ============= =============
 
 4. Global route
 ===============
@@ -212,3 +212,40 @@ y 51.3 um), three at the inner corner of the L next to pair 0's high bank
 (x 153.3 um, y 95.8 um), and one over the edge of pair 1's low bank. The
 two runs differ only in ``ring_clk``'s tree and the chain lengths, so the
 router's result at the mouth is close to its capacity on this placement.
+
+7. Detailed route of layout_r7
+==============================
+
+``layout_r7``'s global route had no overflow, so its detailed route was
+started without either escape variable, at 12 threads, once the sign-off
+run of ``layout_r5`` had ended. It peaked at about 36 GB during its first
+passes. The passes finished by the time of this record compare with
+``layout_r5`` as follows (markers in the box x 85 to 130 um, y 40 to
+60 um at the channel mouth in brackets).
+
+====== ======================= =======================
+Pass   ``layout_r5``           ``layout_r7``
+====== ======================= =======================
+0      55,095                  46,599
+1      17,355 (4,830)          10,628 (1,416)
+2      14,394                  9,483 (1,033)
+3      3,243                   871 (444)
+4      2,339                   448
+5      2,125 (1,999)           361
+6      stopped                 334
+7                              333 (328)
+8                              302
+====== ======================= =======================
+
+Passes 0 to 2 took about 110 minutes and passes 3 to 8 about 25. After
+pass 2 the south band below the bank block still held 4,614 of the 9,483
+markers, but the router cleared them in the next passes. After pass 7,
+328 of the 333 markers lay in the mouth box and 296 in one 10 um square,
+x 90 to 100 um, y 50 to 60 um: the foot of pair 2's low bank pin edge,
+where the channel meets the blockage. End-of-line keep-out (126), shorts
+(101) and cut spacing (42) lead there. Everywhere else the layout routes
+clean. The route was still running (pass 9) when this record was written,
+so its final count, the extraction, the ECO and a sign-off run of this
+layout are still to come. The remaining hotspot is the next placement
+fix: fewer cells and pins at the lowest bank pins of the channel's west
+side, for example a partial blockage over the channel's first rows.
