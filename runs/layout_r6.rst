@@ -241,11 +241,22 @@ Passes 0 to 2 took about 110 minutes and passes 3 to 8 about 25. After
 pass 2 the south band below the bank block still held 4,614 of the 9,483
 markers, but the router cleared them in the next passes. After pass 7,
 328 of the 333 markers lay in the mouth box and 296 in one 10 um square,
-x 90 to 100 um, y 50 to 60 um: the foot of pair 2's low bank pin edge,
-where the channel meets the blockage. End-of-line keep-out (126), shorts
-(101) and cut spacing (42) lead there. Everywhere else the layout routes
-clean. The route was still running (pass 9) when this record was written,
-so its final count, the extraction, the ECO and a sign-off run of this
-layout are still to come. The remaining hotspot is the next placement
-fix: fewer cells and pins at the lowest bank pins of the channel's west
-side, for example a partial blockage over the channel's first rows.
+x 90 to 100 um, y 50 to 60 um, at the foot of pair 2's low bank pin edge.
+The router cleared that square too, and ran all 61 passes (0 to 60). It
+took 11,372 s at a peak of 39.1 GB, and left 4 violations:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_slice\[2\].u_pair.u_bank_low.u_macro net:u_slice\[1\].u_pair.u_bank_low.read_data\[0\]
+     bbox = (90.5060, 98.6400) - (90.5420, 98.6880) on Layer M4
+
+All four are of this kind, one for each bank above another in the bank
+block (pairs 0 and 1, low and high). The banks of one column abut, and the
+wire on the lowest read data pin of the upper bank (``read_data[0]``, at
+the bank's bottom edge) comes closer to the M4 obstruction of the bank
+below than M4 spacing allows. No placement or routing setting can move
+that wire, so the fix is in the floorplan: a gap of at least one M4
+spacing between stacked banks. The antenna check found nothing, and
+fill went in. The extraction, the ECO and a sign-off run of this layout
+were not run.

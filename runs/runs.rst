@@ -53,6 +53,7 @@ layout_r7                  CTS       +0.2 ps    0           +4.0 ps    --       
 layout_r7, GR parasitics   GR        -1003.9 ps -36,791 ps  -78.3 ps   0          --    12,860 um2   ``layout_r6.rst``
 layout_r7, clock balanced  GR        -1008.3 ps -44,188 ps  -78.3 ps   0          --    12,878 um2   ``layout_r6.rst``
 layout_r7, GR repair       GR        -3.6 ps    -19 ps      -78.3 ps   0          --    13,000 um2   ``layout_r6.rst``
+layout_r7, routed          routed    --         --          --         0          4     13,000 um2   ``layout_r6.rst``
 layout_r8 (ring_clk tree)  CTS       +0.2 ps    0           +4.0 ps    --         --    12,842 um2   ``layout_r6.rst``
 layout_r8, clock balanced  GR        -726.3 ps  -76,396 ps  -9.7 ps    6          --    12,860 um2   ``layout_r6.rst``
 layout_r8, GR repair       GR        -140.1 ps  -217 ps     -9.6 ps    6          --    13,005 um2   ``layout_r6.rst``

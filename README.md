@@ -37,7 +37,7 @@ macros' typical-only views and is an estimate.
 | Starting utilization | 54% | 53.95% over the L core | floorplan, every run |
 | Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | passes: 1.93% VDD, 1.54% VSS at 95.13 mW on the routed layout before the ECO; 2.41% at 1.25 x (`runs/ir_report_r5.txt`) | `--only power,ir` on `layout_r5`, 894579d |
 | Global route | no overflow | met: 0 overflowing edges (7 in `layout_r5` by the router's own table) | `layout_r7`, e7376c5 |
-| Routing and DRC | clean | open: `layout_r7`'s detailed route, without escape variables, had 302 violations after 9 passes, nearly all in one 10 um square at the foot of pair 2's low bank (2,125 after 6 passes in `layout_r5`, whose sign-off DRC shows M3.S.6 4,077 and M2.S.6 878 and LVS 46 shorts from them) | `layout_r7`, e7376c5; `layout_r5` sign-off |
+| Routing and DRC | clean | open: `layout_r7`'s detailed route, without escape variables, ended with 4 violations, M4 spacing at the lowest pin of each bank that abuts the bank below (2,125 after 6 passes in `layout_r5`, whose sign-off DRC shows M3.S.6 4,077 and M2.S.6 878 and LVS 46 shorts from them); DRC not yet run on `layout_r7` | `layout_r7`, e7376c5; `layout_r5` sign-off |
 | Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,630 after the tree | `layout_r7` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | sign-off, `layout_r2` run |
 | Mutants | 85% of 30, 70% of 20 in control | pass | sign-off, `layout_r2` run |
@@ -78,11 +78,12 @@ Since then the following has changed, each with its record in `runs/`.
   builds only the nets it is given. It is given `ring_clk` as well since
   3d2ca66 (run `layout_r8`).
 
-`layout_r7`'s detailed route, the first without escape variables, fell
-to 302 violations in 9 passes, all but a few in one 10 um square at the
-foot of pair 2's low bank pin edge (`runs/layout_r6.rst`). The next work
-is that hotspot, the route of `layout_r8` (which adds `ring_clk`'s tree),
-its ECO for hold and a full sign-off run on it. The
+`layout_r7`'s detailed route, the first without escape variables, ended
+with 4 violations after 61 passes (`runs/layout_r6.rst`), all M4 spacing
+at the lowest read data pin of a bank that abuts the bank below it. The
+next work is a gap between stacked banks in the floorplan, the route of
+`layout_r8` (which adds `ring_clk`'s tree), its ECO for hold and a full
+sign-off run on it. The
 hand-off timing models still cannot reproduce the block's port timing (a
 limit of the model writer, `runs/checks_r5.rst`), so the top level times
 the block flat from its netlist and SPEF (`doc/integration.rst`).
