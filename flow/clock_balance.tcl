@@ -342,6 +342,76 @@ proc macro_chain_changes {fast_min slow_max slow_goal} {
   return $changes
 }
 
+# A chain stage (about 28 ps slow and 14 ps fast on global route
+# parasitics) is too coarse where the window between the fast lead's floor
+# and the slow lead's bound is narrower than one stage: layout_r8's register
+# files led by 46.5 ps fast and 115.8 ps slow, so one more stage would have
+# taken the fast lead to about 32 ps. A finer trim swaps single stages of
+# the macro's clock path (its clock buffer and chain) from the low to the
+# regular threshold voltage flavour of the same cell. On layout_r8's global
+# route parasitics one such swap added 13.8 ps slow and 3.9 ps fast. The
+# flavours share the cell's layout, so no placement or wire changes. Each
+# step tries every stage still in the low flavour, keeps the swap with the
+# smallest slow lead that leaves the fast lead on its floor, and stops once
+# the slow lead is within its bound. Returns the number of cells swapped.
+proc macro_vt_trims {fast_min slow_max} {
+  global block
+  set swapped 0
+  set fast_stage [chain_stage_delay arrival_min_rise 11.0]
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set macro ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { set macro [[$iterm getInst] getName] }
+    }
+    if {$macro eq ""} continue
+    set pattern [reference_pattern $macro]
+    set leads [macro_leads $macro $pattern]
+    lassign $leads fast_lead slow_lead
+    # A lead that a whole chain stage can mend is left to macro_chain_changes
+    if {$slow_lead <= $slow_max || $fast_lead < $fast_min ||
+        $fast_lead - $fast_stage >= $fast_min} continue
+    set stages [list $inst]
+    set above [[$inst findITerm A] getNet]
+    while {$above ne "NULL"} {
+      set driver [driver_of $above]
+      if {$driver eq "" || ![is_delay_buffer $driver]} break
+      lappend stages $driver
+      set above [[$driver findITerm A] getNet]
+    }
+    set count 0
+    while {[lindex $leads 1] > $slow_max} {
+      set best ""
+      foreach stage $stages {
+        set master [[$stage getMaster] getName]
+        if {![regexp {^(BUF\w+_ASAP7_75t_)L$} $master -> stem]} continue
+        replace_cell [$stage getName] ${stem}R
+        set trial [macro_leads $macro $pattern]
+        replace_cell [$stage getName] $master
+        if {[lindex $trial 0] < $fast_min} continue
+        if {$best eq "" || [lindex $trial 1] < [lindex $best 2]} {
+          set best [list $stage ${stem}R [lindex $trial 1] $trial]
+        }
+      }
+      if {$best eq ""} break
+      lassign $best stage master - leads
+      replace_cell [$stage getName] $master
+      incr count
+    }
+    puts [format "macro lead trim %-44s fast %6.1f slow %6.1f, %d of %d stages to regular Vt" \
+      $macro [lindex $leads 0] [lindex $leads 1] $count [llength $stages]]
+    incr swapped $count
+  }
+  return $swapped
+}
+
+proc macro_leads {macro pattern} {
+  return [list \
+    [expr {[register_median $pattern arrival_min_rise] - [macro_arrival $macro arrival_min_rise]}] \
+    [expr {[register_median $pattern arrival_max_rise] - [macro_arrival $macro arrival_max_rise]}]]
+}
+
 # Numbering of new delay buffers after the highest one in the database
 proc init_balance_index {} {
   global block balance_index

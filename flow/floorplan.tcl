@@ -69,7 +69,12 @@ design_settings
 # DEF) faces east. Each bank pair is a flipped low bank, a 30 um slice
 # channel and an unflipped high bank, 96.5 um in all. Pairs 0 to 2 form the
 # bank block, stacked from the north edge against the notch wall, and pair 3
-# sits in the southeast corner.
+# sits in the southeast corner. Stacked banks stand 0.096 um (two M4 pitches)
+# apart: abutting, the M4 pin at the upper bank's foot (rd_out[0], 0.048 um
+# above its edge) came within 0.048 um of the lower bank's M4 obstruction,
+# where the technology LEF's spacing table asks 0.072 um next to wide metal
+# (layout_r7's four remaining detailed route violations). Two pitches keep
+# the pins on the M4 track grid and clear the 0.072 um.
 proc place_macro {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
@@ -79,6 +84,7 @@ proc place_macro {inst x y orient} {
 set bank_width   33.25
 set bank_height  46.8
 set channel      30.0
+set stack_gap    0.096
 set pair_width   [expr {2 * $bank_width + $channel}]
 set block_x      [expr {$notch_x - $pair_width}]
 
@@ -89,7 +95,7 @@ foreach inst [$block getInsts] {
   }
   if {$pair < 3} {
     set x [expr {$block_x + ($half eq "low" ? 0 : $bank_width + $channel)}]
-    set y [expr {$height - ($pair + 1) * $bank_height}]
+    set y [expr {$height - ($pair + 1) * $bank_height - $pair * $stack_gap}]
   } else {
     set x [expr {$width - $pair_width + ($half eq "low" ? 0 : $bank_width + $channel)}]
     set y 0.0

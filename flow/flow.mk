@@ -107,8 +107,10 @@ check_floorplan: place
 	CHECK_STAGE=placed CHECK_DB=$(FLOW_BUILD)/3_place.odb \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The bad case holds a rotated bank, so the check must fail on it.
+# The bad case holds a rotated bank and, from an older floorplan, banks that
+# abut the bank below, so the check must fail on both.
 check_floorplan_bad_case:
 	! CHECK_STAGE=floorplan CHECK_DB=tests/cases/floorplan_rotated_bank.def \
 	    openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_bad_case.log 2>&1
 	grep -q '^FAIL macro orientation N or FN' $(FLOW_BUILD)/check_bad_case.log
+	grep -q '^FAIL stacked banks 0.024 um apart' $(FLOW_BUILD)/check_bad_case.log

@@ -119,6 +119,10 @@ for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing
 }
 
+# A macro lead that no whole chain stage can bring inside its window gets
+# the finer trim of macro_vt_trims, which changes no wire.
+puts "global route clock: [macro_vt_trims 40.0 110.0] macro clock stages swapped to regular Vt"
+
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------

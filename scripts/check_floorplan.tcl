@@ -137,6 +137,28 @@ foreach pair {0 1 2 3} {
 }
 verdict "bank pairs with 30 um channels" $pairs_ok [join $detail ", "]
 
+# Stacked banks: a bank's lowest M4 pin stands 0.048 um above its edge, and
+# the technology LEF's M4 spacing table asks 0.072 um next to wide metal such
+# as the obstruction of the bank below, so two banks of one column must stand
+# at least 0.024 um apart (the floorplan leaves two M4 pitches, 0.096 um).
+set stack_ok  1
+set stack_min ""
+foreach upper $banks {
+  foreach lower $banks {
+    if {$upper eq $lower} continue
+    set ub [$upper getBBox]
+    set lb [$lower getBBox]
+    if {[$ub xMin] >= [$lb xMax] || [$lb xMin] >= [$ub xMax]} continue
+    if {[$ub yMin] < [$lb yMax]} continue
+    set gap [um [expr {[$ub yMin] - [$lb yMax]}]]
+    if {$gap >= 1.0} continue
+    if {$stack_min eq "" || $gap < $stack_min} { set stack_min $gap }
+    if {$gap < 0.024 - 1e-6} { set stack_ok 0 }
+  }
+}
+verdict "stacked banks 0.024 um apart" $stack_ok \
+  [expr {$stack_min eq "" ? "no stacked banks" : [format "closest %.3f um" $stack_min]}]
+
 set top 0
 foreach inst $banks { set top [expr {max($top, [[$inst getBBox] yMax])}] }
 if {$top != [$die yMax]} { set flush_ok 0 }
