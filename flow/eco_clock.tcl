@@ -25,9 +25,6 @@ set chain_changes [concat \
   [balance_chain_changes 15.0 $stage_delay [reach_target 0.95 $stage_delay]] \
   [macro_chain_changes 40.0 110.0 95.0]]
 set skip [expr {[info exists ::env(FLOW_ECO_SKIP)] && $::env(FLOW_ECO_SKIP)}]
-# The finer trim of a macro lead swaps a cell's flavour and changes no wire,
-# so it needs no route of its own.
-if {!$skip} { puts "eco clock: [macro_vt_trims 40.0 110.0] macro clock stages swapped to regular Vt" }
 
 if {!$skip && [llength $chain_changes]} {
   eco_edit clock {
