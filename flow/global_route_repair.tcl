@@ -28,8 +28,14 @@ estimate_parasitics -global_routing
 # -86.7 ps had no buffer after 8 minutes, as in run layout_r4. With the
 # extracted SPEF read in, the ECO's repair leaves the routing to one
 # incremental route.
-repair_design
-repair_timing -setup -repair_tns 100
+# The global route's parasitics read low. In run layout_r7 the extracted
+# net capacitance was 1.09 times the global route's estimate at the median
+# net over 2 fF and 1.27 times at the 90th percentile, and setup went from
+# -3.6 ps after this repair to -97.1 ps extracted (a bank's BIST compare
+# path, with 230 to 260 ps slews at two weak drivers). Repair therefore
+# keeps margins: 20% on slew and capacitance, 25 ps on setup.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 25 -repair_tns 100
 global_route -start_incremental
 detailed_placement
 set congestion_report $build_dir/5_1_repair_timing.rpt
