@@ -354,7 +354,11 @@ proc macro_chain_changes {fast_min slow_max slow_goal} {
 # step tries every stage still in the low flavour, keeps the swap with the
 # smallest slow lead that leaves the fast lead on its floor, and stops once
 # the slow lead is within its bound. Returns the number of cells swapped.
-proc macro_vt_trims {fast_min slow_max} {
+# A swap drops the estimated parasitics of the cell's nets (on layout_r8's
+# tree stage the bitmap file's lead read 43.0 ps fast before a swap and
+# 97.0 ps after), so ESTIMATE, the stage's own estimate command, runs after
+# each swap. Parasitics read from a SPEF are kept, and ESTIMATE is empty.
+proc macro_vt_trims {fast_min slow_max {estimate {}}} {
   global block
   set swapped 0
   set fast_stage [chain_stage_delay arrival_min_rise 11.0]
@@ -387,8 +391,10 @@ proc macro_vt_trims {fast_min slow_max} {
         set master [[$stage getMaster] getName]
         if {![regexp {^(BUF\w+_ASAP7_75t_)L$} $master -> stem]} continue
         replace_cell [$stage getName] ${stem}R
+        uplevel #0 $estimate
         set trial [macro_leads $macro $pattern]
         replace_cell [$stage getName] $master
+        uplevel #0 $estimate
         if {[lindex $trial 0] < $fast_min} continue
         if {$best eq "" || [lindex $trial 1] < [lindex $best 2]} {
           set best [list $stage ${stem}R [lindex $trial 1] $trial]
@@ -397,6 +403,7 @@ proc macro_vt_trims {fast_min slow_max} {
       if {$best eq ""} break
       lassign $best stage master - leads
       replace_cell [$stage getName] $master
+      uplevel #0 $estimate
       incr count
     }
     puts [format "macro lead trim %-44s fast %6.1f slow %6.1f, %d of %d stages to regular Vt" \

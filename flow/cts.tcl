@@ -436,7 +436,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   estimate_parasitics -placement
 }
-puts "macro clock trims: [macro_vt_trims $fast_lead_min $slow_lead_max] stages swapped to regular Vt"
+puts "macro clock trims: [macro_vt_trims $fast_lead_min $slow_lead_max {estimate_parasitics -placement}] stages swapped to regular Vt"
 detailed_placement
 estimate_parasitics -placement
 

@@ -121,7 +121,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # A macro lead that no whole chain stage can bring inside its window gets
 # the finer trim of macro_vt_trims, which changes no wire.
-puts "global route clock: [macro_vt_trims 40.0 110.0] macro clock stages swapped to regular Vt"
+puts "global route clock: [macro_vt_trims 40.0 110.0 {estimate_parasitics -global_routing}] macro clock stages swapped to regular Vt"
 
 # ----------------------------------------------------------------------------
 # Figures
