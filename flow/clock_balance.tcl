@@ -347,13 +347,16 @@ proc macro_chain_changes {fast_min slow_max slow_goal} {
 # and the slow lead's bound is narrower than one stage: layout_r8's register
 # files led by 46.5 ps fast and 115.8 ps slow, so one more stage would have
 # taken the fast lead to about 32 ps. A finer trim swaps single stages of
-# the macro's clock path (its clock buffer and chain) from the low to the
-# regular threshold voltage flavour of the same cell. On layout_r8's global
-# route parasitics one such swap added 13.8 ps slow and 3.9 ps fast. The
-# flavours share the cell's layout, so no placement or wire changes. Each
-# step tries every stage still in the low flavour, keeps the swap with the
-# smallest slow lead that leaves the fast lead on its floor, and stops once
-# the slow lead is within its bound. Returns the number of cells swapped.
+# the macro's clock path (its clock buffer and chain) to the next slower
+# threshold voltage flavour of the same cell (SLVT, LVT, RVT). On
+# layout_r8's global route parasitics one LVT to RVT swap added 13.8 ps
+# slow and 3.9 ps fast. The flavours share the cell's layout, so no
+# placement or wire changes. Each step tries every stage, keeps the swap
+# with the smallest slow lead that leaves the fast lead on its floor, and
+# stops once the slow lead is within its bound. A fast lead under its
+# floor on a path without chain stages takes the next faster flavours in
+# the same way, while the slow lead keeps its bound. Returns the number of
+# cells swapped.
 # A swap drops the estimated parasitics of the cell's nets (on layout_r8's
 # tree stage the bitmap file's lead read 43.0 ps fast before a swap and
 # 97.0 ps after), so ESTIMATE, the stage's own estimate command, runs after
@@ -362,6 +365,8 @@ proc macro_vt_trims {fast_min slow_max {estimate {}}} {
   global block
   set swapped 0
   set fast_stage [chain_stage_delay arrival_min_rise 11.0]
+  # Flavours from the fastest to the slowest
+  set flavours {SL L R}
   foreach inst [$block getInsts] {
     if {![string match macro_clock_buffer_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
@@ -373,9 +378,6 @@ proc macro_vt_trims {fast_min slow_max {estimate {}}} {
     set pattern [reference_pattern $macro]
     set leads [macro_leads $macro $pattern]
     lassign $leads fast_lead slow_lead
-    # A lead that a whole chain stage can mend is left to macro_chain_changes
-    if {$slow_lead <= $slow_max || $fast_lead < $fast_min ||
-        $fast_lead - $fast_stage >= $fast_min} continue
     set stages [list $inst]
     set above [[$inst findITerm A] getNet]
     while {$above ne "NULL"} {
@@ -384,21 +386,40 @@ proc macro_vt_trims {fast_min slow_max {estimate {}}} {
       lappend stages $driver
       set above [[$driver findITerm A] getNet]
     }
+    # A slow lead over its bound takes slower stages while the fast lead
+    # keeps its floor; a fast lead under its floor with no chain stage left
+    # to remove takes faster stages while the slow lead keeps its bound. A
+    # lead that a whole chain stage can mend is left to macro_chain_changes.
+    if {$slow_lead > $slow_max && $fast_lead >= $fast_min && $fast_lead - $fast_stage < $fast_min} {
+      set step 1
+    } elseif {$fast_lead < $fast_min && $slow_lead <= $slow_max && [llength $stages] == 1} {
+      set step -1
+    } else {
+      continue
+    }
     set count 0
-    while {[lindex $leads 1] > $slow_max} {
+    while {$step > 0 ? [lindex $leads 1] > $slow_max : [lindex $leads 0] < $fast_min} {
       set best ""
       foreach stage $stages {
         set master [[$stage getMaster] getName]
-        if {![regexp {^(BUF\w+_ASAP7_75t_)L$} $master -> stem]} continue
-        replace_cell [$stage getName] ${stem}R
+        if {![regexp {^(BUF\w+_ASAP7_75t_)(SL|L|R)$} $master -> stem flavour]} continue
+        set index [expr {[lsearch $flavours $flavour] + $step}]
+        if {$index < 0 || $index >= [llength $flavours]} continue
+        set trial_master $stem[lindex $flavours $index]
+        replace_cell [$stage getName] $trial_master
         uplevel #0 $estimate
         set trial [macro_leads $macro $pattern]
         replace_cell [$stage getName] $master
         uplevel #0 $estimate
-        if {[lindex $trial 0] < $fast_min} continue
-        if {$best eq "" || [lindex $trial 1] < [lindex $best 2]} {
-          set best [list $stage ${stem}R [lindex $trial 1] $trial]
+        lassign $trial trial_fast trial_slow
+        if {$step > 0} {
+          if {$trial_fast < $fast_min} continue
+          set better [expr {$best eq "" || $trial_slow < [lindex $best 3 1]}]
+        } else {
+          if {$trial_slow > $slow_max} continue
+          set better [expr {$best eq "" || $trial_fast > [lindex $best 3 0]}]
         }
+        if {$better} { set best [list $stage $trial_master - $trial] }
       }
       if {$best eq ""} break
       lassign $best stage master - leads
@@ -406,8 +427,8 @@ proc macro_vt_trims {fast_min slow_max {estimate {}}} {
       uplevel #0 $estimate
       incr count
     }
-    puts [format "macro lead trim %-44s fast %6.1f slow %6.1f, %d of %d stages to regular Vt" \
-      $macro [lindex $leads 0] [lindex $leads 1] $count [llength $stages]]
+    puts [format "macro lead trim %-44s fast %6.1f slow %6.1f, %d stages %s of %d" \
+      $macro [lindex $leads 0] [lindex $leads 1] $count [expr {$step > 0 ? "slower" : "faster"}] [llength $stages]]
     incr swapped $count
   }
   return $swapped
