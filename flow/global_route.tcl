@@ -17,7 +17,10 @@ set block [ord::get_db_block]
 # had counted there among pin-dense cells (88% of its markers lay where the
 # global route filled M2 to 0.7 or more, runs/route_map_r2.rst). The
 # clock tree's non-default rules stay on, so the routed clock keeps the
-# spacing that its estimate assumed. The router drops a net's rule only where that net crosses an
+# spacing that its estimate assumed. M4 is derated 12%, the rest of M4 to
+# M7 15%: with the banks of a column 0.096 um apart (layout_r9), 15% on M4
+# left 3 overflowing M4 edges where 7 read data exits of pair 1's low bank
+# share one cell of 6 tracks, and the router asked for 12% (GRT-0704). The router drops a net's rule only where that net crosses an
 # overflowing edge (GRT-0273), and each such drop is counted below.
 # The gates' own root nets lose the rule before routing. In a trial on the
 # placement of run layout_r2, with the rule on the root net of each of the
@@ -54,7 +57,8 @@ puts "global route: $ndr_nets nets with a non-default rule"
 file delete {*}[glob -nocomplain $build_dir/5_1_congestion*.rpt]
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4 0.12
+set_global_routing_layer_adjustment M5-M7 0.15
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
