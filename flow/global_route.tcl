@@ -17,10 +17,16 @@ set block [ord::get_db_block]
 # had counted there among pin-dense cells (88% of its markers lay where the
 # global route filled M2 to 0.7 or more, runs/route_map_r2.rst). The
 # clock tree's non-default rules stay on, so the routed clock keeps the
-# spacing that its estimate assumed. M4 is derated 12%, the rest of M4 to
-# M7 15%: with the banks of a column 0.096 um apart (layout_r9), 15% on M4
-# left 3 overflowing M4 edges where 7 read data exits of pair 1's low bank
-# share one cell of 6 tracks, and the router asked for 12% (GRT-0704). The router drops a net's rule only where that net crosses an
+# spacing that its estimate assumed. M5 and M7 are derated 15%, M4 10% and
+# M6 8%. Over the column of low banks M6 is the only horizontal signal
+# layer (the banks obstruct M1 to M4), and every net between the west
+# logic and a low bank's pins or the slice channel crosses there. In run
+# layout_r9 (15% on M4 to M7) global route left 3 overflowing edges in
+# one row of cells over pair 1's low bank (y 107.7 to 108.3 um), where
+# wd_in and read data nets of that bank and nets to the channel crossed
+# on M6, and the router asked for 12% on M4 (GRT-0704). With 12% on M4
+# (layout_r9b) one edge was left there and one at the notch's inner corner,
+# and the router asked for 11%. The router drops a net's rule only where that net crosses an
 # overflowing edge (GRT-0273), and each such drop is counted below.
 # The gates' own root nets lose the rule before routing. In a trial on the
 # placement of run layout_r2, with the rule on the root net of each of the
@@ -57,8 +63,10 @@ puts "global route: $ndr_nets nets with a non-default rule"
 file delete {*}[glob -nocomplain $build_dir/5_1_congestion*.rpt]
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.12
-set_global_routing_layer_adjustment M5-M7 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.08
+set_global_routing_layer_adjustment M7 0.15
 global_route -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 
