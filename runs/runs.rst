@@ -57,6 +57,13 @@ layout_r7, routed          routed    --         --          --         0        
 layout_r8 (ring_clk tree)  CTS       +0.2 ps    0           +4.0 ps    --         --    12,842 um2   ``layout_r6.rst``
 layout_r8, clock balanced  GR        -726.3 ps  -76,396 ps  -9.7 ps    6          --    12,860 um2   ``layout_r6.rst``
 layout_r8, GR repair       GR        -140.1 ps  -217 ps     -9.6 ps    6          --    13,005 um2   ``layout_r6.rst``
+layout_r7, extracted       routed    -97.1 ps   -3,898 ps   -69.9 ps   0          4     13,000 um2   ``layout_r9.rst``
+layout_r9 (bank gap)       placed    +5.0 ps    0           -10.4 ps   --         --    11,942 um2   ``layout_r9.rst``
+layout_r9                  CTS       -20.5 ps   -71 ps      +2.1 ps    --         --    12,842 um2   ``layout_r9.rst``
+layout_r9, GR parasitics   GR        -561.9 ps  -70,080 ps  -60.1 ps   3          --    12,842 um2   ``layout_r9.rst``
+layout_r9, clock balanced  GR        -554.9 ps  -61,259 ps  -10.8 ps   3          --    12,856 um2   ``layout_r9.rst``
+layout_r9, GR repair       GR        -1.4 ps    -1 ps       -10.7 ps   3          --    13,069 um2   ``layout_r9.rst``
+layout_r9b (M4 12%)        GR        --         --          --         2          --    12,842 um2   ``layout_r9.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair

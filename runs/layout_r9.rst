@@ -1,0 +1,152 @@
+==================================================================
+Run layout_r9: gap between stacked banks; layout_r7 extracted
+==================================================================
+
+1. layout_r7 on extracted parasitics
+====================================
+
+``layout_r7``'s routed database (``5_route.odb``, 4 open route
+violations, no ECO) was extracted with the kit's rules (``extract_routed``
+of ``flow/eco_common.tcl``, 281 s, 2.9 GB at 4 threads) and judged by the
+own clock tree check (``scripts/check_clock_tree.tcl`` with the SPEF for
+both corners) and by the flow's stage report. These are the first figures
+of the clock regions and trunk after detailed routing.
+
+.. code-block:: text
+
+   clock     corner registers      min   median      max     skew  port regs port mean port offset
+   clk       slow       14551    382.0    411.3    441.2     59.2       1811     403.8       30.6
+   clk       fast       14551    204.3    217.5    237.8     33.6       1811     216.6       21.2
+   ring_clk  slow         433    112.9    318.3    354.2    241.3         84     199.3       78.8
+   ring_clk  fast         433     34.8    158.1    186.7    151.9         84     104.2       63.6
+
+   u_bitmap_file.u_macro                        wclk        83.3       27.3
+   u_slice[1].u_pair.u_bank_high.u_macro        clk         79.8       39.2
+   u_state_file.u_macro                         wclk        77.6       22.5
+
+   PASS clk slow register skew               59.2 ps (at most 100 ps)
+   PASS clk slow port register offset        30.6 ps from their mean over 1811 registers (at most 50 ps)
+   PASS clk fast register skew               33.6 ps (at most 50 ps)
+   PASS clk fast port register offset        21.2 ps from their mean over 1811 registers (at most 25 ps)
+   PASS clk slow insertion delay             441.2 ps (at most 600 ps)
+   FAIL ring_clk slow register skew          241.3 ps (at most 100 ps)
+   FAIL ring_clk fast register skew          151.9 ps (at most 50 ps)
+   FAIL clk fast macro clock lead            22.5 ps least (at least 40 ps)
+   PASS clk slow macro clock lead            108.7 ps most (at most 110 ps)
+
+The ``clk`` tree holds on routed wires: skew 59.2 ps slow and 33.6 ps fast
+(42.0 and 27.2 ps on global route parasitics), port registers within
+30.6 and 21.2 ps of their mean, insertion 441.2 ps (455.6 ps). ``ring_clk``
+had no tree in ``layout_r7``; the tree stage builds one since
+``layout_r8``. The register files' leads moved with detailed routing, from
+46.5 ps fast and 115.8 ps slow on global route parasitics to 22.5 to
+27.3 ps fast and 77.6 to 83.3 ps slow, and one bank reads 39.2 ps fast.
+Their ratio of slow to fast lead (3.4) is wider than a chain stage's
+(about 2), so neither adding nor removing a whole stage meets both
+bounds. The ECO's repair round now trims such a lead by swapping single
+stages of the macro's clock path between threshold voltage flavours
+(``macro_vt_trims``, ``flow/clock_balance.tcl``), which changes no wire.
+
+Setup and hold, extracted, before any ECO (``r7_extracted.txt``):
+
+============== ========== ============
+Figure         Slow       Fast
+============== ========== ============
+Setup WNS      -97.1 ps   +171.8 ps
+Setup TNS      -3,898 ps  0
+Hold WNS       -15.3 ps   -69.9 ps
+Hold TNS       -143 ps    -3,894 ps
+============== ========== ============
+
+Setup went from -3.6 ps after the global route repair to -97.1 ps. The
+worst path is a bank's BIST compare (``u_slice[2].u_pair.u_bank_high``,
+``test_expect`` to ``bist_fail``), with 259.6 ps and 230.8 ps slews at a
+BUFx2 driving 23 loads (39.9 fF) and an AO22x1 (19.8 fF), and the capture
+register 53 ps earlier than the launch. Over all nets above 2 fF the
+extracted capacitance was 1.09 times the global route estimate at the
+median and 1.27 times at the 90th percentile (total 194.7 against
+187.4 pF). The global route repair therefore keeps margins from
+``layout_r9`` on: 20% on slew and capacitance, 25 ps on setup.
+
+2. layout_r9: stacked banks apart, macro lead trim, repair margins
+==================================================================
+
+``layout_r9`` starts from the unchanged synthesis and was built with
+``scripts/flow_steps.sh`` at 8 threads in a build folder of its own
+(commits 27f2caf to the global route repair's margins). Its changes:
+
+* Floorplan: the banks of a column stand 0.096 um (two M4 pitches) apart
+  instead of abutting, for ``layout_r7``'s four remaining route
+  violations. The floorplan check gained the item ``stacked banks
+  0.024 um apart`` and fails on its bad case (an older floorplan with
+  abutting banks); on ``layout_r9`` it reads 0.096 um, and every item of
+  the check passes on the floorplan and the placed database.
+* Macro clock lead: the finer trim of ``macro_vt_trims``. In this run the
+  tree stage swapped the bitmap file's clock buffer on parasitics that the
+  swap itself had dropped, reading 108.6 ps fast where the lead was
+  28.4 ps (fixed in 4034178 before the global route stages; the global
+  route clock stage makes every macro clock buffer a BUFx12 again, so the
+  wrong swap did not outlive the tree stage).
+* Global route repair with 20% slew and capacitance margins and 25 ps
+  setup margin (section 1).
+
+============================ =========== ============ ========== ========= ========= ===========
+Stage                        Setup WNS   Setup TNS    Hold slow  Hold fast Overflow  Cell area
+============================ =========== ============ ========== ========= ========= ===========
+Placed                       +5.0 ps     0            -6.3 ps    -10.4 ps  --        11,942 um2
+Clock tree                   -20.5 ps    -70.5 ps     +14.3 ps   +2.1 ps   --        12,842 um2
+Global route parasitics      -561.9 ps   -70,080 ps   -57.0 ps   -60.1 ps  3         12,842 um2
+Clock balanced               -554.9 ps   -61,259 ps   -1.8 ps    -10.8 ps  3         12,856 um2
+Global route repair          -1.4 ps     -1.4 ps      -1.8 ps    -10.7 ps  3         13,069 um2
+============================ =========== ============ ========== ========= ========= ===========
+
+Run times: floorplan, scan swap and grid 77 s, placement 599 s, scan
+stitch 86 s, placement repair 328 s, clock tree 744 s, global route
+1,124 s, clock balance 517 s, repair 459 s.
+
+The clock tree stage's worst path after its repair is an input port
+(``in_job[0]`` to a correction slot's ``key_equal``), -20.5 ps, which the
+global route repair closed. On the balanced tree's global route
+parasitics (``5_1_clock``) the own clock tree check passes every item for
+both clocks:
+
+.. code-block:: text
+
+   clock     corner registers      min   median      max     skew  port regs port mean port offset
+   clk       slow       14551    409.1    431.8    450.0     40.9       1811     431.8       15.8
+   clk       fast       14551    216.1    230.5    255.9     39.8       1811     231.7       24.1
+   ring_clk  slow         433    154.4    169.5    174.3     19.8         84     159.0        4.6
+   ring_clk  fast         433     75.6     84.5     87.6     12.0         84      79.6        4.0
+
+   PASS clk fast macro clock lead            41.3 ps least (at least 40 ps)
+   PASS clk slow macro clock lead            108.1 ps most (at most 110 ps)
+   check_clock_tree: all checks passed
+
+The chains alone brought every macro inside its window in three rounds
+(bitmap file 44.8 ps fast and 102.6 ps slow with five stages, state file
+41.6 and 98.2 ps), so the trim swapped nothing. The fast port register
+offset, 24.1 ps against 25, has the least room.
+
+Global route ended with 3 overflowing M4 edges in one row of cells over
+pair 1's low bank, x 88.35 to 90.06 um, y 107.73 to 108.30 um, and the
+router asked for a 12% adjustment on M4 (GRT-0704). The guides of the
+nets named at those edges (read from ``5_1_global_route.odb``) show why:
+``wd_in`` nets of that bank from drivers in the west logic, read data nets
+of it and nets from the west logic to the slice channel all cross the bank
+in that row on M6, the only horizontal signal layer over a low bank, and
+one net's guide runs on M4 for 2.2 um inside the bank's east edge, where
+the bank obstructs M4.
+
+A detailed route of ``layout_r9`` was started with
+``FLOW_ALLOW_OVERFLOW=1`` as a fall-back and stopped in its pin access
+step, about 8 minutes in, once the global route settings below were
+chosen; it gave no figure.
+
+3. layout_r9b: M4 derated 12%
+=============================
+
+``layout_r9``'s clock tree database, global route with 12% on M4 (15% on
+M5 to M7), 7 threads: 2 overflowing edges, one again over pair 1's low
+bank (x 84.93 to 85.50 um, same row) and one at the notch's inner corner
+(x 152.76 to 153.33 um, y 94.05 to 94.62 um), and the router asked for
+11% (GRT-0704). The run was stopped during its clock stage.
