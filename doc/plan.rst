@@ -301,7 +301,7 @@ The ``clk`` tree is laid out as follows. Each figure is at the slow corner
 unless a corner is named.
 
 * Regions. The low banks of pairs 0 to 2 form one column (x 57.3 to
-  90.5 um, from y = 51.8 um to the north edge) that separates the logic
+  90.5 um, from y = 51.6 um to the north edge) that separates the logic
   west of it from the slice channel east of it. The ``clk`` sinks are
   therefore split into three clock regions: W, west of the column, C, the
   slice channel (x 90.5 to 120.5 um above the column's floor), and S, the
@@ -461,16 +461,19 @@ fall on the row and site grids. The resulting figures are listed below.
 ================== =======================
 Figure             Value
 ================== =======================
-Bounding box       304.128 x 190.080 um
-Notch              152.064 x 95.040 um
-L core area        43,356.5 um2
-Utilization        54.40 %
+Bounding box       307.584 x 192.240 um
+Notch              153.792 x 96.120 um
+L core area        43,850.1 um2
+Utilization        53.95 %
 ================== =======================
 
 The data enters on the west edge and leaves at the notch floor. Bank pairs 0
 to 2 form a block of three rows against the notch wall and the north edge,
 each row a flipped low bank, a 30 um slice channel and a high bank, so both
-banks' pins face the channel and the slice's lanes sit between them. Pair 3
+banks' pins face the channel and the slice's lanes sit between them. The
+banks of a column stand 0.096 um (two M4 pitches) apart: a bank's lowest M4
+pin lies 0.048 um above its edge, and the technology LEF's M4 spacing table
+asks 0.072 um between it and the wide M4 obstruction of the bank below. Pair 3
 sits in the southeast corner with its own channel. The register files are
 flipped against the west edge above the contribution pins, next to the slot
 tracker. Banks are placed in N or FN orientation only, because their pins are
