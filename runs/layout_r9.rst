@@ -150,3 +150,33 @@ M5 to M7), 7 threads: 2 overflowing edges, one again over pair 1's low
 bank (x 84.93 to 85.50 um, same row) and one at the notch's inner corner
 (x 152.76 to 153.33 um, y 94.05 to 94.62 um), and the router asked for
 11% (GRT-0704). The run was stopped during its clock stage.
+
+4. layout_r10: the make flow in the project's build folder
+==========================================================
+
+From here the run is the project's own ``make`` flow in ``build/flow``
+(commit b2bdcca and later), so that a later ``make signoff`` starts from
+its stamps. Synthesis, floorplan and placement are ``layout_r9``'s: their
+inputs' content is unchanged since that run, and their stamps were written
+by ``scripts/run_stage.sh`` over those inputs (``make`` then reported
+both stages up to date). The tree stage ran again with the corrected
+trim (``make cts``, 938 s), and global route with 10% on M4 and 8% on M6
+(``make global_route``, 7 threads). A copy of the scripts with 8% on M4 to
+M7 (``layout_r10b``) routed the same tree beside it and was stopped
+after its global route.
+
+============ ============== ============== ============== ==============
+Layer        ``layout_r9``  ``layout_r9b`` ``layout_r10`` ``layout_r10b``
+============ ============== ============== ============== ==============
+M4 derate    15%            12%            10%            8%
+M6 derate    15%            15%            8%             8%
+M5, M7       15%            15%            15%            8%
+Overflow     3              2              0              0
+Wire length  1,213,425 um   --             1,154,050 um   1,145,272 um
+Route time   16:55          --             12:06          9:00
+============ ============== ============== ============== ==============
+
+In ``layout_r10`` the final table reads 33.5% on M4 and 27.2% on M6, with
+no overflow on any layer; the non-default rule stayed on all 24 trunk
+nets. ``layout_r10b`` also ended without overflow. Both reached zero in
+the router's extra iterations (17 and 14 of 20 had started).
