@@ -180,3 +180,50 @@ In ``layout_r10`` the final table reads 33.5% on M4 and 27.2% on M6, with
 no overflow on any layer; the non-default rule stayed on all 24 trunk
 nets. ``layout_r10b`` also ended without overflow. Both reached zero in
 the router's extra iterations (17 and 14 of 20 had started).
+
+5. layout_r10: clock balance and repair on global route parasitics
+==================================================================
+
+============================ =========== ============ ========== ========= ========= ===========
+Stage                        Setup WNS   Setup TNS    Hold slow  Hold fast Overflow  Cell area
+============================ =========== ============ ========== ========= ========= ===========
+Clock tree                   -20.5 ps    -70.5 ps     +10.8 ps   +2.1 ps   --        12,843 um2
+Global route parasitics      -422.5 ps   -45,799 ps   -38.2 ps   -43.2 ps  0         12,843 um2
+Clock balanced               -417.2 ps   -37,039 ps   -6.0 ps    -28.3 ps  0         12,858 um2
+Global route repair          +20.7 ps    0            -50.7 ps   -60.3 ps  0         12,990 um2
+============================ =========== ============ ========== ========= ========= ===========
+
+Run times: global route 861 s, clock balance 508 s, repair 381 s. The
+repair's 25 ps setup margin was met to +20.7 ps (input ports to the
+ingress and the correction slots lead the list). The worst hold after it
+is scan shift: ``SI`` of pair 1's ``release_sums`` registers, -50.5 ps
+slow and -60.0 ps fast, links between clock branches that the ECO's hold
+repair buffers (design review, row 34).
+
+Own clock tree check on the balanced tree's global route parasitics
+(``5_1_clock``):
+
+.. code-block:: text
+
+   clock     corner registers      min   median      max     skew  port regs port mean port offset
+   clk       slow       14551    400.8    431.9    477.1     76.3       1811     431.2       16.3
+   clk       fast       14551    214.2    230.7    275.4     61.2       1811     231.5        9.0
+   ring_clk  slow         433    153.7    169.5    175.6     21.9         84     160.0        6.3
+   ring_clk  fast         433     75.3     84.4     88.7     13.4         84      80.8        5.5
+
+   FAIL clk fast register skew               61.2 ps (at most 50 ps)
+   PASS clk fast macro clock lead            41.5 ps least (at least 40 ps)
+   PASS clk slow macro clock lead            107.5 ps most (at most 110 ps)
+   check_clock_tree: 1 checks failed
+
+Every other item passes. The fast skew comes from seven registers of pair
+2's ``sums_register`` (bits 393 to 427) behind clock gate clone 7 of
+``u_sums_gate``, at 477.1 ps slow and 275.4 ps fast, 23 and 29 ps after
+the next latest registers. Their subtree runs from the gate at (167.0,
+65.6) um to a buffer at (167.0, 50.8) um and a leaf buffer, with the tree
+builder's dummy load beside it, at (150.2, 49.1) um, while the registers
+stand at x 163 to 167 um, y 68 to 71 um. The balance rounds did not list
+the branch as late, and its gate has no chain to take away, so the chains
+cannot mend it. It is open: the gate's subtree needs its buffers at its
+registers (or the registers on a leaf of their own), and the balance loop
+needs to measure again after its last round.
