@@ -222,8 +222,10 @@ Every other item passes. The fast skew comes from seven registers of pair
 the next latest registers. Their subtree runs from the gate at (167.0,
 65.6) um to a buffer at (167.0, 50.8) um and a leaf buffer, with the tree
 builder's dummy load beside it, at (150.2, 49.1) um, while the registers
-stand at x 163 to 167 um, y 68 to 71 um. The balance rounds did not list
-the branch as late, and its gate has no chain to take away, so the chains
-cannot mend it. It is open: the gate's subtree needs its buffers at its
-registers (or the registers on a leaf of their own), and the balance loop
-needs to measure again after its last round.
+stand at x 163 to 167 um, y 68 to 71 um. The balance works on a gate's
+median: this gate clocks 76 registers, whose median arrives at 434.1 ps
+slow and 239.0 ps fast (the target was 435.8 ps), so the seven registers
+on one leaf of the gate's own tree are not seen (read by running
+``clock_branches`` on ``5_1_clock`` with its SPEF). It is open: the
+balance must judge a gate's leaves as well as its median, or the tree
+stage must keep a leaf buffer at its registers.
