@@ -29,16 +29,16 @@ macros' typical-only views and is an estimate.
 | Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan stage of `layout_r2` to `layout_r4` |
 | Port to bank write | at most 6 cycles | 5 cycles (RTL assertion) | every bench run |
 | Release arbitration | 1 cycle, grant and flag clear | 1 cycle (RTL assertion) | every bench run |
-| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: -89.6 ps in the sign-off run of `layout_r5` without its ECO; -3.6 ps on global route parasitics after repair in `layout_r7` | `layout_r5` sign-off, 894579d; `layout_r7`, e7376c5 |
-| Hold, both corners | 8 ps uncertainty | open: -115.5 / -85.4 ps in the sign-off run of `layout_r5` (no hold repair); -18.1 / -78.3 ps on global route parasitics in `layout_r7`, repaired only in the ECO | `layout_r5` sign-off; `layout_r7`, e7376c5 |
-| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: with clock regions, on global route parasitics, `clk` skew 42.0 / 27.2 ps, port registers 20.6 / 12.4 ps, insertion 455.6 ps and fast macro lead 41.5 ps pass; slow macro lead 117.8 ps fails, and `ring_clk` had no tree (fixed in 3d2ca66, run `layout_r8`); not yet measured extracted | `layout_r7`, e7376c5 |
-| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers up to 70.1 ps from their mean (sign-off bound 50 ps) | `layout_r5` sign-off |
+| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: +20.7 ps on global route parasitics after repair with a 25 ps margin in `layout_r10`; -97.1 ps on `layout_r7` extracted before its ECO (-3.6 ps at its global route) and -89.6 ps in the sign-off run of `layout_r5` without its ECO | `layout_r10`, b2bdcca; `layout_r7` extracted; `layout_r5` sign-off |
+| Hold, both corners | 8 ps uncertainty | open: hold is repaired only in the ECO; before it, -50.7 / -60.3 ps on global route parasitics in `layout_r10` (scan shift links of pair 1), -15.3 / -69.9 ps on `layout_r7` extracted, -115.5 / -85.4 ps in the sign-off run of `layout_r5` | `layout_r10`, b2bdcca; `layout_r7` extracted; `layout_r5` sign-off |
+| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: on global route parasitics of `layout_r10` every item passes for `clk` and `ring_clk` except `clk` fast skew, 61.2 ps from seven registers on one leaf of a clock gate (`layout_r9`, before that leaf, passed every item); on `layout_r7` extracted (no `ring_clk` tree) `clk` skew 59.2 / 33.6 ps, port registers 30.6 / 21.2 ps and insertion 441.2 ps pass, and the register files' fast lead of 22.5 ps fails, which the ECO now trims | `layout_r10`, b2bdcca; `layout_r7` extracted |
+| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers within 30.6 / 21.2 ps of their mean on `layout_r7` extracted (sign-off bound 50 ps); 70.1 ps in the sign-off run of `layout_r5` | `layout_r7` extracted; `layout_r5` sign-off |
 | SLVT share | at most 28% of cells | 8.0% after the tree | `layout_r3`, e69ae06 |
 | Starting utilization | 54% | 53.95% over the L core | floorplan, every run |
 | Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | passes: 1.93% VDD, 1.54% VSS at 95.13 mW on the routed layout before the ECO; 2.41% at 1.25 x (`runs/ir_report_r5.txt`) | `--only power,ir` on `layout_r5`, 894579d |
-| Global route | no overflow | met: 0 overflowing edges (7 in `layout_r5` by the router's own table) | `layout_r7`, e7376c5 |
+| Global route | no overflow | met: 0 overflowing edges with M4 and M6 derated 10% and 8% (3 and 2 edges in `layout_r9` and `layout_r9b`, where nets cross the low banks on M6) | `layout_r10`, b2bdcca |
 | Routing and DRC | clean | open: `layout_r7`'s detailed route, without escape variables, ended with 4 violations, M4 spacing at the lowest pin of each bank that abuts the bank below (2,125 after 6 passes in `layout_r5`, whose sign-off DRC shows M3.S.6 4,077 and M2.S.6 878 and LVS 46 shorts from them); DRC not yet run on `layout_r7` | `layout_r7`, e7376c5; `layout_r5` sign-off |
-| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,630 after the tree | `layout_r7` |
+| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,487 after the tree, 82,340 after global route repair | `layout_r10` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | sign-off, `layout_r2` run |
 | Mutants | 85% of 30, 70% of 20 in control | pass | sign-off, `layout_r2` run |
 
@@ -49,41 +49,38 @@ The design is **not signed off**. The newest full sign-off run is of
 section 8, and `runs/signoff.csv`). It passes the function, logic,
 equivalence, crossing, gate-level, constraint, placement, grid, macro,
 power and IR checks on the final netlist, and leaves routing, DRC, LVS,
-slack, clocks and electrical open. LVS is down to 46 shorts from the
-router's open violations, and no wire of the database is missing from
-the GDS any more. Each open item is listed in `signoff/pending` with its
-best figure.
+slack, clocks and electrical open. Each open item is listed in
+`signoff/pending` with its best figure.
 
 Since then the following has changed, each with its record in `runs/`.
 
 * The clock is split into three regions by the column of low banks (plan,
-  section 8). A BUFx12 trunk with repeaters at most 75 um apart runs from
-  the pin to each region's driver, and each region gets its own tree, so
-  the clock crosses the column only in the trunk. On global route
-  parasitics of `layout_r7` every `clk` figure of the plan passes except
-  the slow macro lead (skew 42.0 ps slow and 27.2 ps fast, insertion
-  455.6 ps, against 93.8 / 100.5 ps and 826.7 ps in `layout_r5`), and hold
-  before repair is -78.3 ps where it was -358.8 ps. A third review of the
-  clock structure is in `doc/design_review.rst`, rows 25 to 37.
-* 94% of `layout_r5`'s routing markers lay within 20 um of the bank block
-  channel's south mouth (`route_map_r5.rst`), where pair 2's logic spills
-  south of its banks. A soft placement blockage below the mouth moves the
-  spill under the banks, and `layout_r7`'s global route ends with no
-  overflow. The overflow figure is now read from the router's own table,
-  since its congestion report had left out four M6 edges.
-* The ECO runs each round's detailed route in a session of its own. The
-  router still took 43.5 GB at 8 threads, so an ECO route, like a full
-  one, runs with nothing large beside it.
-* `ring_clk` got no tree in `layout_r7`, because the tree builder now
-  builds only the nets it is given. It is given `ring_clk` as well since
-  3d2ca66 (run `layout_r8`).
+  section 8), with a BUFx12 trunk from the pin to each region's driver and
+  a tree per region, per clock gate and for `ring_clk`. On `layout_r7`'s
+  routed database, extracted, `clk` skew is 59.2 ps slow and 33.6 ps fast,
+  the port registers sit within 30.6 and 21.2 ps of their mean and
+  insertion is 441.2 ps, all within the plan (`runs/layout_r9.rst`,
+  section 1).
+* The register files' clock lead moved by up to 38 ps between global route
+  and extraction, and a whole chain stage is too coarse for its window. A
+  finer trim swaps single stages of a macro's clock path between threshold
+  voltage flavours, which changes no wire; the ECO's repair round applies
+  it on extracted parasitics.
+* The banks of a column stand two M4 pitches apart, which removes the
+  cause of `layout_r7`'s last four route violations, and the floorplan
+  check fails on abutting banks.
+* Global route derates M4 10% and M6 8%, since nets between the west logic
+  and the slice channel cross the low banks on M6 alone; `layout_r10`
+  ends global route with no overflow. Its repair keeps 20% slew and
+  capacitance margins and 25 ps of setup margin, since `layout_r7`'s
+  extracted capacitance ran 9% over the global route's at the median net
+  and its setup fell from -3.6 to -97.1 ps.
 
-`layout_r7`'s detailed route, the first without escape variables, ended
-with 4 violations after 61 passes (`runs/layout_r6.rst`), all M4 spacing
-at the lowest read data pin of a bank that abuts the bank below it. The
-next work is a gap between stacked banks in the floorplan, the route of
-`layout_r8` (which adds `ring_clk`'s tree), its ECO for hold and a full
-sign-off run on it. The
+`layout_r10`'s detailed route, without escape variables at 14 threads, had not ended at this commit.
+
+The next work is the ECO of `layout_r10` (hold, slew, the register files'
+lead) on its extracted parasitics, one gated leaf of pair 2 that arrives
+about 45 ps late (the fast skew item), and then the full sign-off run. The
 hand-off timing models still cannot reproduce the block's port timing (a
 limit of the model writer, `runs/checks_r5.rst`), so the top level times
 the block flat from its netlist and SPEF (`doc/integration.rst`).
