@@ -229,3 +229,39 @@ on one leaf of the gate's own tree are not seen (read by running
 ``clock_branches`` on ``5_1_clock`` with its SPEF). It is open: the
 balance must judge a gate's leaves as well as its median, or the tree
 stage must keep a leaf buffer at its registers.
+
+6. layout_r10: detailed route
+=============================
+
+``make route`` started the detailed route on ``layout_r10``'s repaired
+global route (no overflow, so no escape variable was given) at 14 threads,
+with nothing large beside it except the CI dry run of 268395d at low
+priority for its first hour. It converged to **zero violations** in 13
+passes (0 to 12), in 9,367 s at a peak of 39.3 GB, and the antenna check
+found nothing. Fill went in and ``5_route.odb`` was written.
+
+====== ======================= =======================
+Pass   ``layout_r7``           ``layout_r10``
+====== ======================= =======================
+0      46,599                  45,048
+1      10,628                  10,349
+2      9,483                   8,246
+3      871                     757
+4      448                     206
+5      361                     166
+6      334                     147
+7      333                     99
+8      302                     60
+9      ...                     60
+10     ...                     4
+11     ...                     4
+12     ...                     0
+end    4 after 61 passes       0 after 13 passes
+time   11,372 s, 12 threads    9,367 s, 14 threads
+====== ======================= =======================
+
+After pass 7, 77 of the 99 markers lay at the slice channel's south mouth
+(x 90 to 130 um, y 50 to 60 um) and 17 at the notch's inner corner
+(x 150 to 160 um, y 90 to 100 um), read from the pass's report
+(``5_2_route_drc.rpt-7.rpt``); the router cleared both. None lay where
+the banks of a column meet, where ``layout_r7`` kept its last four.

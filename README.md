@@ -8,10 +8,10 @@ is one flat, L-shaped ASAP7 block at 1.0 GHz with eight 64x256 SRAM banks and
 two 64x64 register files, 73,600 cells at 16 multiply lanes (measured at the
 first synthesis, against the first estimate of 52,000).
 
-![Layout of run layout_r5: the L-shaped die, the ten macros by name, cell density and pins](runs/layout.png)
+![Layout of run layout_r10: the L-shaped die, the ten macros by name, cell density and pins](runs/layout.png)
 
-The picture is the routed database of run ``layout_r5`` (before its ECO),
-the newest that reached detailed routing, drawn by
+The picture is the routed database of run ``layout_r10`` (detailed route
+with no violations, before its ECO), the newest routed design, drawn by
 `scripts/layout_picture.py` from its DEF: the die outline, the eight
 banks and two register files, standard cell density in 5 um bins and the
 pins by group.
