@@ -265,3 +265,49 @@ After pass 7, 77 of the 99 markers lay at the slice channel's south mouth
 (x 150 to 160 um, y 90 to 100 um), read from the pass's report
 (``5_2_route_drc.rpt-7.rpt``); the router cleared both. None lay where
 the banks of a column meet, where ``layout_r7`` kept its last four.
+
+7. layout_r10 on extracted parasitics, before its ECO
+=====================================================
+
+``5_route.odb`` was extracted as in section 1 (230 s, 2.6 GB at 6
+threads) and judged by the stage report and the own clock tree check. No
+ECO, final stage or sign-off run was made on it in this record.
+
+============== ========== ============ ================ ================
+Figure         Slow       Fast         ``layout_r7``    ``layout_r10`` GR
+============== ========== ============ ================ ================
+Setup WNS      -30.8 ps   +196.5 ps    -97.1 ps         +20.7 ps
+Setup TNS      -121 ps    0            -3,898 ps        0
+Hold WNS       -57.3 ps   -66.8 ps     -15.3 / -69.9 ps -50.7 / -60.3 ps
+Hold TNS       -229 ps    -888 ps      -143 / -3,894 ps --
+============== ========== ============ ================ ================
+
+The repair margins of section 2 held most of the way: setup fell by
+51.5 ps from global route to extraction (93.5 ps in ``layout_r7``), and
+the worst paths are now the release reader's ``issue_beat`` to the
+multiply array's ``input_sums`` (-30.8 and -24.7 ps).
+
+.. code-block:: text
+
+   clock     corner registers      min   median      max     skew  port regs port mean port offset
+   clk       slow       14551    334.5    410.5    473.5    139.0       1811     401.4       31.4
+   clk       fast       14551    173.4    217.5    275.4    102.1       1811     214.8       16.6
+   ring_clk  slow         433    142.5    158.6    162.8     20.3         84     148.4        5.9
+   ring_clk  fast         433     70.2     79.3     82.6     12.4         84      75.2        5.0
+
+   FAIL clk slow register skew               139.0 ps (at most 100 ps)
+   FAIL clk fast register skew               102.1 ps (at most 50 ps)
+   FAIL clk fast macro clock lead            23.5 ps least (at least 40 ps)
+   check_clock_tree: 3 checks failed
+
+Port register offsets (31.4 / 16.6 ps), insertion (473.5 ps) and every
+``ring_clk`` item pass. The earliest registers are pair 1's
+``release_sums``, at 334.5 ps slow and 173.4 ps fast, about 76 ps before
+the median: on global route parasitics this gate's clone 7 had been the
+late branch that the balance moved onto the trunk net
+``clock_trunk_net_2_regs`` with a chain of three, and after detailed
+routing it arrives early. The latest are the seven registers of section 5
+(473.5 ps). The register files lead by 23.5 to 28.3 ps fast and 67.2 to
+73.0 ps slow, as in ``layout_r7``. These are the inputs of the ECO's clock
+round (chains on early branches, then the lead trim of its repair round)
+and its hold repair; the late leaf needs a change that chains cannot give.

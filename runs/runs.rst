@@ -64,6 +64,11 @@ layout_r9, GR parasitics   GR        -561.9 ps  -70,080 ps  -60.1 ps   3        
 layout_r9, clock balanced  GR        -554.9 ps  -61,259 ps  -10.8 ps   3          --    12,856 um2   ``layout_r9.rst``
 layout_r9, GR repair       GR        -1.4 ps    -1 ps       -10.7 ps   3          --    13,069 um2   ``layout_r9.rst``
 layout_r9b (M4 12%)        GR        --         --          --         2          --    12,842 um2   ``layout_r9.rst``
+layout_r10 (make flow)     CTS       -20.5 ps   -71 ps      +2.1 ps    --         --    12,843 um2   ``layout_r9.rst``
+layout_r10, GR parasitics  GR        -422.5 ps  -45,799 ps  -43.2 ps   0          --    12,843 um2   ``layout_r9.rst``
+layout_r10, clock balanced GR        -417.2 ps  -37,039 ps  -28.3 ps   0          --    12,858 um2   ``layout_r9.rst``
+layout_r10, GR repair      GR        +20.7 ps   0           -60.3 ps   0          --    12,990 um2   ``layout_r9.rst``
+layout_r10, routed         routed    -30.8 ps   -121 ps     -66.8 ps   0          0     12,990 um2   ``layout_r9.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair
