@@ -29,15 +29,15 @@ macros' typical-only views and is an estimate.
 | Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan stage of `layout_r2` to `layout_r4` |
 | Port to bank write | at most 6 cycles | 5 cycles (RTL assertion) | every bench run |
 | Release arbitration | 1 cycle, grant and flag clear | 1 cycle (RTL assertion) | every bench run |
-| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: +20.7 ps on global route parasitics after repair with a 25 ps margin in `layout_r10`; -97.1 ps on `layout_r7` extracted before its ECO (-3.6 ps at its global route) and -89.6 ps in the sign-off run of `layout_r5` without its ECO | `layout_r10`, b2bdcca; `layout_r7` extracted; `layout_r5` sign-off |
-| Hold, both corners | 8 ps uncertainty | open: hold is repaired only in the ECO; before it, -50.7 / -60.3 ps on global route parasitics in `layout_r10` (scan shift links of pair 1), -15.3 / -69.9 ps on `layout_r7` extracted, -115.5 / -85.4 ps in the sign-off run of `layout_r5` | `layout_r10`, b2bdcca; `layout_r7` extracted; `layout_r5` sign-off |
-| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: on global route parasitics of `layout_r10` every item passes for `clk` and `ring_clk` except `clk` fast skew, 61.2 ps from seven registers on one leaf of a clock gate (`layout_r9`, before that leaf, passed every item); on `layout_r7` extracted (no `ring_clk` tree) `clk` skew 59.2 / 33.6 ps, port registers 30.6 / 21.2 ps and insertion 441.2 ps pass, and the register files' fast lead of 22.5 ps fails, which the ECO now trims | `layout_r10`, b2bdcca; `layout_r7` extracted |
-| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers within 30.6 / 21.2 ps of their mean on `layout_r7` extracted (sign-off bound 50 ps); 70.1 ps in the sign-off run of `layout_r5` | `layout_r7` extracted; `layout_r5` sign-off |
+| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | open: -30.8 ps (TNS -121 ps) on `layout_r10`'s routed database extracted, before its ECO (+20.7 ps at global route with a 25 ps margin); -97.1 ps on `layout_r7` extracted; -89.6 ps in the sign-off run of `layout_r5` without its ECO | `layout_r10` extracted, b2bdcca; `layout_r5` sign-off |
+| Hold, both corners | 8 ps uncertainty | open: hold is repaired only in the ECO; before it, -57.3 / -66.8 ps on `layout_r10` extracted, -115.5 / -85.4 ps in the sign-off run of `layout_r5` | `layout_r10` extracted, b2bdcca; `layout_r5` sign-off |
+| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: on `layout_r10` extracted before its ECO, port registers 31.4 / 16.6 ps, insertion 473.5 ps and every `ring_clk` item pass; `clk` skew 139.0 / 102.1 ps (an early branch that global route balance had moved, and a late leaf of one clock gate) and the register files' fast lead 23.5 ps fail; on global route parasitics only the fast skew (61.2 ps) failed | `layout_r10` extracted, b2bdcca |
+| Port budgets | 450 / 500 / 400 ps, ring 2 ns | constrained (sdc passes); port registers within 31.4 / 16.6 ps of their mean on `layout_r10` extracted (sign-off bound 50 ps); 70.1 ps in the sign-off run of `layout_r5` | `layout_r10` extracted; `layout_r5` sign-off |
 | SLVT share | at most 28% of cells | 8.0% after the tree | `layout_r3`, e69ae06 |
 | Starting utilization | 54% | 53.95% over the L core | floorplan, every run |
 | Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | passes: 1.93% VDD, 1.54% VSS at 95.13 mW on the routed layout before the ECO; 2.41% at 1.25 x (`runs/ir_report_r5.txt`) | `--only power,ir` on `layout_r5`, 894579d |
 | Global route | no overflow | met: 0 overflowing edges with M4 and M6 derated 10% and 8% (3 and 2 edges in `layout_r9` and `layout_r9b`, where nets cross the low banks on M6) | `layout_r10`, b2bdcca |
-| Routing and DRC | clean | open: `layout_r7`'s detailed route, without escape variables, ended with 4 violations, M4 spacing at the lowest pin of each bank that abuts the bank below (2,125 after 6 passes in `layout_r5`, whose sign-off DRC shows M3.S.6 4,077 and M2.S.6 878 and LVS 46 shorts from them); DRC not yet run on `layout_r7` | `layout_r7`, e7376c5; `layout_r5` sign-off |
+| Routing and DRC | clean | detailed route met: `layout_r10` converged to 0 violations in 13 passes without escape variables (9,367 s, 39.3 GB); sign-off routing, DRC and LVS not yet run on it (`layout_r5` sign-off: M3.S.6 4,077, M2.S.6 878, LVS 46 shorts) | `layout_r10`, b2bdcca; `layout_r5` sign-off |
 | Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,487 after the tree, 82,340 after global route repair | `layout_r10` |
 | Coverage | 90% of lines and branches | 99.0% of lines, 98.6% of branches | sign-off, `layout_r2` run |
 | Mutants | 85% of 30, 70% of 20 in control | pass | sign-off, `layout_r2` run |
@@ -76,11 +76,18 @@ Since then the following has changed, each with its record in `runs/`.
   extracted capacitance ran 9% over the global route's at the median net
   and its setup fell from -3.6 to -97.1 ps.
 
-`layout_r10`'s detailed route, without escape variables at 14 threads, had not ended at this commit.
+`layout_r10`, built by `make` in `build/flow`, is the first layout whose
+detailed route converged to no violations without escape variables (13
+passes, `runs/layout_r9.rst`, section 6). Extracted before its ECO, setup
+is -30.8 ps and hold -57.3 / -66.8 ps; the port registers and `ring_clk`
+meet the plan, while `clk` skew (139.0 / 102.1 ps) and the register files'
+fast lead (23.5 ps) do not (section 7).
 
-The next work is the ECO of `layout_r10` (hold, slew, the register files'
-lead) on its extracted parasitics, one gated leaf of pair 2 that arrives
-about 45 ps late (the fast skew item), and then the full sign-off run. The
+The next work is the ECO of `layout_r10` on its extracted parasitics
+(chains for the early branch of pair 1's release gate, hold, slew and
+setup, the register files' lead), a fix for one gated leaf of pair 2 that
+arrives about 60 ps after the median, which chains cannot give, and then
+the full sign-off run. The
 hand-off timing models still cannot reproduce the block's port timing (a
 limit of the model writer, `runs/checks_r5.rst`), so the top level times
 the block flat from its netlist and SPEF (`doc/integration.rst`).
