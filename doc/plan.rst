@@ -368,7 +368,11 @@ unless a corner is named.
   and at most 110 ps at the slow corner, aiming at 95 ps. Measured against
   all ``clk`` registers, as before run layout_r8, a file could not meet
   both bounds with any chain length (review rows 5 and 29). A delay chain at the macro buffer's input trims
-  the lead in each of the three balance steps.
+  the lead in each of the three balance steps. Where one chain stage
+  (about 28 ps slow, 14 ps fast) is coarser than the window, single
+  stages of the macro's clock path swap to the next slower or faster
+  threshold voltage flavour of the same cell (``macro_vt_trims``), which
+  changes no wire; the ECO applies this on extracted parasitics.
 
 The tree must give the figures below on global route parasitics before
 detailed routing starts, and on extracted parasitics at sign-off.
