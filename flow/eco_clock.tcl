@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-extract_routed $build_dir/5_3_eco_before.spef
+extract_routed $build_dir/5_route.odb $build_dir/5_3_eco_before.spef
 report_stage 5_3_eco_before
 
 # ----------------------------------------------------------------------------

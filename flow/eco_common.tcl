@@ -7,12 +7,27 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 set ::clock_tree_built 1
 
 # The kit's extraction rules have a single corner, which serves both
-# timing corners.
-proc extract_routed {spef} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+# timing corners. The extraction runs on the stage's database file in a
+# session of its own (extract.tcl), since extract_parasitics rewrites the
+# wires of the database that it extracts: the ECO rounds of layout_r10
+# edited and routed databases that had been extracted in the same session,
+# and their detailed route met millions of violations (runs/layout_r9.rst,
+# section 11). The session here only reads the SPEF, which leaves its
+# database's wires as the router wrote them.
+proc extract_routed {db spef} {
+  global project_dir
+  set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+  set log [file rootname $spef]_extract.log
+  file delete -force $spef
+  if {[catch {
+    exec env FLOW_EXTRACT_DB=$db FLOW_EXTRACT_SPEF=$spef \
+      openroad -exit -no_init -threads $threads $project_dir/flow/extract.tcl > $log 2>@1
+  } message]} {
+    error "extraction of $db failed ($message), see $log"
+  }
+  if {![file exists $spef]} {
+    error "extraction of $db wrote no $spef, see $log"
+  }
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }

@@ -6,7 +6,7 @@ load_stage 5_3_eco_clock
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-extract_routed $build_dir/5_3_eco_clock.spef
+extract_routed $build_dir/5_3_eco_clock.odb $build_dir/5_3_eco_clock.spef
 report_stage 5_3_eco_clock
 
 # The finer trim of a macro lead (macro_vt_trims) is measured once the

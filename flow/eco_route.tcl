@@ -20,13 +20,14 @@ if {$count > 0} {
   if {[info exists ::env(FLOW_DRT_END_ITER)]} {
     set end_iter [list -droute_end_iter $::env(FLOW_DRT_END_ITER)]
   }
-  # The router rips up wires of nets that the edits left alone where it
-  # repairs their neighbours, and it stopped with DRT-1231 on such a net's
-  # pin (the scan enable of a slot tracker register in layout_r10's clock
-  # round) since pin access had given it no access point. The named pins'
-  # nets then lose their wires and the route runs again, up to four times.
-  # Pins that a run of this database has named so are listed per round, so
-  # that their nets lose their wires before the first attempt.
+  # Where the router stops with DRT-1231 (a pin without an access point),
+  # the named pins' nets lose their wires and the route runs again, up to
+  # four times. It stopped so once on layout_r10, on the scan enable of a
+  # slot tracker register that the edits had not touched, but in a
+  # database whose wires an extraction in the edit session had rewritten
+  # (runs/layout_r9.rst, sections 8 and 11). Pins that a run names so can
+  # be listed per round in known_pins, so that their nets lose their wires
+  # before the first attempt; none is listed now.
   set block [ord::get_db_block]
   proc unroute_pin {pin} {
     global block round
@@ -39,9 +40,7 @@ if {$count > 0} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     puts "eco $round: pin $pin without an access point, net [$net getName] loses its wire"
   }
-  set known_pins {
-    clock {{u_slot_tracker.g_correction\[1\].u_correction_slot.late_bitmap\[36\]$_SDFFE_PP0P_/SE}}
-  }
+  set known_pins {}
   if {[dict exists $known_pins $round]} {
     foreach pin [dict get $known_pins $round] { unroute_pin $pin }
   }

@@ -1,14 +1,12 @@
 # ============================================================================
 # eco_swap.tcl : threshold voltage ECO on the routed database
 # ============================================================================
-# The ECO's routed rounds (eco_clock to eco_route_repair) did not serve
-# layout_r10: the clock round's detailed route stopped with DRT-1231 on a
-# pin that the edits had not touched, and once that pin's net had lost its
-# wire the router's first pass counted 2.85 million violations at 60% of
-# the die, against none at 20% (runs/layout_r9.rst, section 8). This
-# stage changes no wire: it only swaps cells between the threshold voltage
-# flavours of the same layout (SLVT, LVT, RVT), so the routed wires, the
-# extraction and the GDS geometry of the routed database stay valid.
+# This stage follows the ECO's routed rounds (eco_clock to
+# eco_route_repair), or the routed database alone where ECO_STEPS leaves
+# them out (FLOW_ECO_INPUT names the database). It changes no wire: it
+# only swaps cells between the threshold voltage flavours of the same
+# layout (SLVT, LVT, RVT), so the routed wires, the extraction and the GDS
+# geometry stay valid.
 #   1. Early clock branches take slower (RVT) delay chain stages.
 #   2. Late clock branches take faster (SLVT) gates and tree buffers.
 #   3. A register file's fast clock lead under its floor takes faster
@@ -16,12 +14,13 @@
 #   4. Setup repair with threshold voltage swaps only.
 # The stage fails if any cell was added, removed or given another layout.
 source [file join [file dirname [info script]] eco_common.tcl]
-load_stage 5_route
+set eco_input [expr {[info exists ::env(FLOW_ECO_INPUT)] ? $::env(FLOW_ECO_INPUT) : "5_route"}]
+load_stage $eco_input
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-extract_routed $build_dir/5_3_eco.spef
+extract_routed $build_dir/$eco_input.odb $build_dir/5_3_eco.spef
 report_stage 5_3_eco_before
 
 set masters {}
@@ -332,10 +331,10 @@ if {[dict size $masters]} { error "eco swap: [dict size $masters] cells were rem
 puts "eco swap: $swaps cells changed flavour, no cell added, removed or resized"
 report_stage 5_3_eco
 
-# Extraction reorders every net's wires in the database, and KLayout joined
-# four short path ends of the reordered DEF (final.tcl stops on that). The
-# swaps therefore go to a list, which eco_swap_apply.tcl applies to the
-# routed database as the detailed router wrote it.
+# The swaps go to a list, which eco_swap_apply.tcl applies to the routed
+# database in a session of its own and checks once more. (Before the
+# extraction had a session of its own, it rewrote this session's wires,
+# and KLayout joined four short path ends of their DEF.)
 set list [open $build_dir/5_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   puts $list "[$inst getName] [[$inst getMaster] getName]"

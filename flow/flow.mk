@@ -72,20 +72,24 @@ route: global_route
 # ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
-# The ECO swaps threshold voltage flavours only (eco_swap), which changes
-# no wire. The routed rounds (ECO_STEPS="eco_clock eco_route_clock
-# eco_repair eco_route_repair eco") run each round's edits and its
-# detailed route in sessions of their own, at ECO_THREADS; on layout_r10
-# their detailed route did not converge (runs/layout_r9.rst, section 8).
-ECO_THREADS ?= 8
-ECO_ROUTED   = eco_clock eco_route_clock eco_repair eco_route_repair eco
-ECO_STEPS   ?= eco_swap eco_swap_apply
+# Two routed rounds, each with its edits and its detailed route in sessions
+# of their own at ECO_THREADS: the clock round (eco_clock, eco_route_clock)
+# resets delay chains and moves far leaf buffers, the repair round
+# (eco_repair, eco_route_repair) repairs slew, hold and setup on the
+# extracted parasitics. The flavour swaps (eco_swap, eco_swap_apply) then
+# change no wire. ECO_STEPS="eco_swap eco_swap_apply" alone starts the
+# swaps from the routed database (the ECO of layout_r10).
+ECO_THREADS ?= 12
+ECO_ROUTED   = eco_clock eco_route_clock eco_repair eco_route_repair
+ECO_STEPS   ?= $(ECO_ROUTED) eco_swap eco_swap_apply
+ECO_INPUT    = $(if $(filter eco_route_repair,$(ECO_STEPS)),5_3_eco_repair,5_route)
 
 eco: route
 	$(RUN_STAGE) $(FLOW_BUILD)/eco.hash $(FLOW_BUILD)/5_3_eco.odb \
-	  $(FLOW_BUILD)/route.hash flow/setup.tcl flow/report.tcl flow/clock_balance.tcl \
+	  $(FLOW_BUILD)/route.hash flow/setup.tcl flow/report.tcl flow/clock_balance.tcl flow/extract.tcl \
 	  $(addprefix flow/,$(addsuffix .tcl,$(ECO_ROUTED) eco_swap eco_swap_apply eco_common eco_route)) $(SDC_FILES) -- \
-	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ECO_THREADS) NETLIST=$(NETLIST) scripts/flow_steps.sh $(ECO_STEPS)
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ECO_THREADS) FLOW_ECO_INPUT=$(ECO_INPUT) NETLIST=$(NETLIST) \
+	  scripts/flow_steps.sh $(ECO_STEPS)
 
 final: eco
 	$(RUN_STAGE) $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/6_final.gds \
