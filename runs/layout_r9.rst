@@ -400,7 +400,9 @@ on section 7's extraction listed 29 input pins over the slow corner's
 nets whose drivers are already SLVT. The stage's guards (a cell added, removed or given another
 layout stops it; the apply step stops on a cell or master it cannot
 match) were not seen to fail on a bad input, so they are listed here as
-unproven. The register files' fast lead rose from 27.5 and 23.5 ps to
+unproven. (Later, ``make eco_swap_apply_bad_case`` saw the apply step's
+three guards fail on bad lists; the choosing step's guard is still
+unproven, ``runs/layout_r11.rst``.) The register files' fast lead rose from 27.5 and 23.5 ps to
 36.1 and 32.1 ps, still under the plan's 40 ps floor; their paths have no
 faster flavour left.
 
@@ -480,3 +482,50 @@ check_views_netlist``):
 
 The netlist and SPEF reproduce the flow's timing exactly; the timing
 models do not, as before, and the top level times the block flat.
+
+11. Why the routed ECO did not converge: extraction rewrites the wires
+======================================================================
+
+Both routed ECO rounds of section 8 and the first flavour ECO of section
+9 read ``5_route.odb``, ran ``extract_parasitics`` on it, and then edited,
+routed or wrote the same database in the same session. A diagnostic
+session loaded ``5_route.odb`` of ``layout_r10``, wrote its DEF, ran
+``extract_parasitics`` with the flow's rules (``rcx_patterns.rules``) and
+wrote the DEF again; a short Python comparison of the two DEFs, net by
+net over their routed segments, read:
+
+=============================== ==================== ====================
+Figure                          Before extraction    After extraction
+=============================== ==================== ====================
+DEF size                        121.2 MB             61.8 MB
+Nets whose segments differ      --                   83,742 of 83,743
+=============================== ==================== ====================
+
+After extraction the wires are no longer those the router wrote: most
+segments reappear on M1 and the DEF holds half the text. The ECO router
+then met a database whose every net disagreed with its guides and
+access points, which explains the ``DRT-1231`` on a net that the edits
+had not touched and the 1.8 to 2.9 million first-pass violations of
+section 8, and also the four short path ends that KLayout joined in the
+first flavour ECO's DEF. (The diagnostic scripts were not kept in the
+repository; the sessions' logs are gone with the build folder.)
+
+The fix is in the flow, not in the router's settings: no session that
+edits, routes or writes a database runs an extraction. ``flow/extract.tcl``
+extracts a named database into a named SPEF in an ``openroad`` session of
+its own and writes no database; ``extract_routed`` in
+``flow/eco_common.tcl`` runs it as a subprocess, stops on a failure or a
+missing SPEF, and reads the SPEF at each corner. The clock round extracts
+``5_route.odb``, the repair round ``5_3_eco_clock.odb``, and the flavour
+swaps the database that they start from (``5_3_eco_repair.odb`` after the
+routed rounds), and ``eco_swap_apply.tcl`` applies the swaps to that
+database as the router wrote it. The retry on ``DRT-1231`` stays in
+``eco_route.tcl`` with no pin listed in advance. ``make eco`` now runs the
+two routed rounds and then the flavour swaps (``ECO_STEPS``).
+
+With this change, the clock round on ``layout_r10``'s routed database ran
+its extraction as a subprocess and moved the same 13 far leaf buffers as
+in section 8 (230 cells legalised, at most 2.1 um displacement, 267 nets
+to route, none without guides); its detailed route was cut short when the
+machine was replaced, and with it the build folder, so the routed rounds
+are judged on a rebuild of the design (``layout_r11``).

@@ -37,7 +37,8 @@ OWN_CHECKS = check_utilization check_slvt_share check_clock_tree check_release_i
 export CHECK_THREADS
 
 .PHONY: own_checks own_checks_bad_cases $(OWN_CHECKS) checks_bad_cases \
-        utilization_bad_case slvt_share_bad_case clock_tree_bad_case release_interval_bad_case
+        utilization_bad_case slvt_share_bad_case clock_tree_bad_case release_interval_bad_case \
+        eco_swap_apply_bad_case
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -54,7 +55,7 @@ own_checks:
 	echo "own checks on $(CHECK_DATABASE):"; cat $(CHECKS_BUILD)/summary.txt; exit $$status
 
 own_checks_bad_cases: utilization_bad_case slvt_share_bad_case clock_tree_bad_case \
-                      release_interval_bad_case checks_bad_cases
+                      release_interval_bad_case checks_bad_cases eco_swap_apply_bad_case
 	@echo "own checks: every bad case failed for its reason"
 
 # ----------------------------------------------------------------------------
@@ -160,6 +161,38 @@ clock_tree_bad_case: $(BAD_CASES)/layouts.ok
 	! CHECK_DB=$(BAD_CASES)/missing.odb $(CHECK_OPENROAD) \
 	  scripts/check_clock_tree.tcl > $(BAD_CASES)/clock_tree_missing.log 2>&1
 	grep -q '^FAIL clock tree: no layout' $(BAD_CASES)/clock_tree_missing.log
+
+# ----------------------------------------------------------------------------
+# Bad cases of the ECO's flavour swaps
+# ----------------------------------------------------------------------------
+# flow/eco_swap_apply.tcl applies a list of every cell with its master to a
+# database and must stop on a cell that the database does not hold, on a
+# master of another layout and on a list that leaves a cell out. The
+# floorplan database stands in for the routed one, and a list with one
+# regular Vt cell moved to LVT must pass on it.
+ECO_APPLY_CASES = $(BAD_CASES)/eco_apply
+ECO_APPLY       = FLOW_BUILD=$(ECO_APPLY_CASES) FLOW_ECO_INPUT=5_route openroad -exit -no_init flow/eco_swap_apply.tcl
+
+eco_swap_apply_bad_case:
+	@test -f $(FLOORPLAN_ODB) || { echo "FAIL no database $(FLOORPLAN_ODB) for the ECO apply cases"; exit 1; }
+	@rm -rf $(ECO_APPLY_CASES) && mkdir -p $(ECO_APPLY_CASES)
+	ln -s $(FLOORPLAN_ODB) $(ECO_APPLY_CASES)/5_route.odb
+	CELLS_DB=$(FLOORPLAN_ODB) CELLS_OUT=$(ECO_APPLY_CASES)/cells.txt openroad -exit -no_init \
+	  scripts/write_cell_list.tcl > $(ECO_APPLY_CASES)/cells.log 2>&1
+	scripts/eco_swap_lists.py $(ECO_APPLY_CASES)/cells.txt $(ECO_APPLY_CASES)
+	read -r cell was now other count < $(ECO_APPLY_CASES)/chosen.txt; \
+	cp $(ECO_APPLY_CASES)/good.txt $(ECO_APPLY_CASES)/5_3_eco_swaps.txt; \
+	$(ECO_APPLY) > $(ECO_APPLY_CASES)/good.log 2>&1 && \
+	grep -q '^eco swap apply: 1 cells changed flavour' $(ECO_APPLY_CASES)/good.log && \
+	cp $(ECO_APPLY_CASES)/extra_cell.txt $(ECO_APPLY_CASES)/5_3_eco_swaps.txt && \
+	! $(ECO_APPLY) > $(ECO_APPLY_CASES)/extra_cell.log 2>&1 && \
+	grep -q 'eco swap apply: no cell eco_no_such_cell in the routed database' $(ECO_APPLY_CASES)/extra_cell.log && \
+	cp $(ECO_APPLY_CASES)/other_layout.txt $(ECO_APPLY_CASES)/5_3_eco_swaps.txt && \
+	! $(ECO_APPLY) > $(ECO_APPLY_CASES)/other_layout.log 2>&1 && \
+	grep -qF "eco swap apply: $$cell from $$was to $$other" $(ECO_APPLY_CASES)/other_layout.log && \
+	cp $(ECO_APPLY_CASES)/short.txt $(ECO_APPLY_CASES)/5_3_eco_swaps.txt && \
+	! $(ECO_APPLY) > $(ECO_APPLY_CASES)/short.log 2>&1 && \
+	grep -qF "eco swap apply: the list has $$((count - 1)) cells, the database $$count" $(ECO_APPLY_CASES)/short.log
 
 # ----------------------------------------------------------------------------
 # Bad cases of the release interval
