@@ -44,6 +44,28 @@ if {$count > 0} {
   if {[dict exists $known_pins $round]} {
     foreach pin [dict get $known_pins $round] { unroute_pin $pin }
   }
+
+  # A round named in FLOW_ECO_FULL_ROUTE is routed in full: every signal
+  # net loses its wire and the router starts from the global route guides,
+  # which every such net keeps (an error otherwise). On layout_r11 the
+  # clock round's incremental route stopped at 455 violations for 60 passes
+  # (shorts and end-of-line spacing at the moved leaf buffers' clock nets
+  # and at scan enable pins that pin access had left without an access
+  # point, runs/layout_r11.rst, section 3), while the full route of the
+  # same guides had converged to none.
+  set full_rounds [expr {[info exists ::env(FLOW_ECO_FULL_ROUTE)] ? $::env(FLOW_ECO_FULL_ROUTE) : ""}]
+  if {$round in $full_rounds} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      if {![llength [$net getGuides]]} { error "eco $round: net [$net getName] has a wire but no guides" }
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    puts "eco $round: full route, $destroyed nets lose their wires"
+  }
   for {set attempt 1} {1} {incr attempt} {
     set attempt_log $build_dir/5_3_eco_${round}_route_$attempt.log
     utl::teeFileBegin $attempt_log
