@@ -58,3 +58,69 @@ in for the routed one, with lists of every cell and its master that
 The apply step's guards are thus seen to fail on bad inputs. The choosing
 step's guard in ``flow/eco_swap.tcl`` (a cell added, removed or given
 another layout by its own swaps) has no bad case and stays unproven.
+
+3. Routed ECO: the clock round and its incremental route
+========================================================
+
+The detailed route (``make route FLOW_THREADS=14``) converged to zero
+violations in 13 passes with the same count at every pass as
+``layout_r10`` (45,048, 10,349, 8,246, 757, ... 4, 0), in 4,126 s at a
+peak of 39.3 GB on an otherwise idle machine. Extracted, before the ECO
+(``5_3_eco_before.txt``), it reads as ``layout_r10`` did: setup -30.8 ps,
+hold -57.3 ps slow and -66.8 ps fast.
+
+``make eco`` (commit e87ff7e, 12 threads) then ran the clock round. Its
+extraction ran in a session of its own, and its edits were those of
+``layout_r10`` (``runs/layout_r9.rst``, section 8): a target of 400.8 ps
+slow and 212.3 ps fast, 140 of 509 branch chains changed, 13 far leaf
+buffers moved to their registers (all eight of pair 1's release gate
+clone 8, four of pair 2's sums gate clone 7, one of pair 2's read gate
+clone 4), seven kept, 267 nets to route, all with guides (195 s).
+
+Its incremental detailed route (``eco_route_clock``, 2,788 s, peak
+39.3 GB):
+
+* Attempt 1 stopped with ``DRT-1231`` on the ``SE`` pins of
+  ``u_slot_tracker.g_correction[1].u_correction_slot.late_bitmap[36]`` and
+  ``u_multiply_array.carry_save_sum[296]``, and attempt 2, with those two
+  scan enable nets unrouted, on ``u_slice[1].u_pair.release_sums[136]/SE``.
+  The first pin is the one of ``layout_r10``'s attempt, so the error does
+  not come from the extraction. A diagnostic session compared the
+  routed and the edited databases: none of the three nets had lost its
+  wire or moved a pin, and no cell within 2 um of the three registers had
+  moved. The router's pin access of the incremental route leaves these
+  pins without an access point on its own.
+* Attempt 3 ran to the router's limit of 64 passes: 1,133 violations
+  after the first pass, 561, 536, then 455 at every pass from the fourth
+  on. Its report (``5_3_eco_clock_drc.rpt``): 195 shorts, 112 end-of-line
+  keep-outs, 89 metal spacings, 35 cut spacings, 15 end-of-line spacings,
+  9 cut shorts, most on the moved leaves' clock nets (for example
+  ``clknet_3_2__leaf_clock_trunk_net_2_regs``, 40), on the three scan
+  enable nets (``net13800``, 30) and against ``VSS`` and ``VDD`` (41 and
+  35), spread over the die.
+
+The repair round (``eco_repair``, 263 s) ran on this database's
+extraction, whose shorts make it approximate: before repair, setup
+-25.0 ps, hold -6.4 ps slow and -25.1 ps fast, 29 slew and capacitance
+violations. One register file clock stage went to regular Vt; repair
+inserted 4 buffers on 11 slew-limited nets and 257 hold buffers (242
+endpoints), and resized 6 cells for setup (its own figure +1.2 ps); 531
+nets to route. Its incremental route was stopped in its first pass, since
+it would start from the clock round's 455 violations.
+
+4. Routed ECO: the repair round routed in full
+==============================================
+
+The signoff tool's notes on ECOs name destroying every wire and keeping
+the guides as the route that served where an incremental one did not.
+Every one of the 83,344 wired nets of the repair round's edited database
+has guides (read by a diagnostic session), so ``eco_route.tcl`` now takes
+a round named in ``ECO_FULL_ROUTE`` (the repair round by default) and
+removes every signal wire before the detailed route. The repair round's
+database holds both rounds' edits, so this one route carries the clock
+round's moves and the repair round's buffers. The ECO went on from the
+saved databases of the steps before it (commit b1f35f5):
+
+.. code-block:: text
+
+   make eco ECO_STEPS="eco_route_repair eco_swap eco_swap_apply"
