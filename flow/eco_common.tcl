@@ -61,11 +61,16 @@ proc eco_edit {name edits} {
   remove_fillers
   global_route -start_incremental
   uplevel #0 $edits
-  # A cell that the edits moved is legalised with the new ones.
+  # A cell that the edits moved or resized is legalised with the new ones;
+  # only a cell with its old master at its old place is locked. On
+  # layout_r11 the lock looked at the place alone, so a buffer that setup
+  # repair had sized up in place stayed locked over its neighbour, and the
+  # overlap was found only after the detailed route (runs/layout_r11.rst,
+  # section 4). The placement is now checked here, before any route.
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     if {[dict exists $before $inst_name] && ![$inst isFixed] &&
-        [lindex [dict get $before $inst_name] 1] eq [$inst getLocation]} {
+        [dict get $before $inst_name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -73,6 +78,7 @@ proc eco_edit {name edits} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
+  check_placement -verbose
 
   set touched {}
   foreach net_name $balance_touched {
