@@ -360,11 +360,13 @@ unless a corner is named.
   still late without its chain moves to an earlier upper tree net of its
   region within 60 um. On extracted parasitics, the ECO's routed clock
   round changes the chains towards the same kind of target and moves leaf
-  buffers that stand far from their registers; since its detailed route
-  did not converge on run layout_r10, the ECO that run used
-  (``eco_swap.tcl``) changes no wire and only swaps flavours: slower chain
-  stages, gate and tree cells on an early branch, faster ones on a late
-  branch.
+  buffers that stand far from their registers. The repair round then
+  repairs slew, hold and setup on the clock round's extraction, and one
+  detailed route in full from the guides carries both rounds' edits (the
+  clock round's incremental route did not converge on runs layout_r10
+  and layout_r11). The flavour swaps (``eco_swap.tcl``) come last and
+  change no wire: slower chain stages, gate and tree cells on an early
+  branch, faster ones on a late branch.
 * Macro clocks. Each macro has a BUFx12 at its clock pins, fed from an
   upper tree net, never from a leaf net or a delay chain, chosen by its
   slow arrival. Its lead over the registers it exchanges data with (its own

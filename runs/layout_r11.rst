@@ -124,3 +124,26 @@ saved databases of the steps before it (commit b1f35f5):
 .. code-block:: text
 
    make eco ECO_STEPS="eco_route_repair eco_swap eco_swap_apply"
+
+The full route converged: 43,591 violations after the first pass
+(45,048 in the detailed route of section 3), then 10,154, 8,305, 622,
+227, 195, 147, 74, 74, 13, 13, 8, 8, 8, 8, 7, 17, 1, 1 and **0 after 20
+passes**, in 51 minutes at 12 threads. The stage then failed on its own
+placement check after fill (``DPL-0033``): ``place10816`` overlapped
+``_107964_``. Setup repair had sized ``place10816`` up from BUFx3 to
+BUFx4f at its place, and ``eco_edit`` locked every cell whose place was
+unchanged before legalising, so the larger buffer was not moved off its
+neighbour. The stage writes its database only after that check, so the
+route was lost.
+
+``eco_edit`` now locks only cells with their old master at their old
+place, and checks the placement before it writes the edited database, so
+such a fault stops the edit session rather than the route (commit
+6f10b8a). The clock round changes no master in place (a comparison of
+``5_route.odb`` and ``5_3_eco_clock_edit.odb``: 24 cells moved, 206 added,
+334 removed, none with a new master at its old place), so its saved
+databases stand, and the ECO went on from the repair round:
+
+.. code-block:: text
+
+   make eco ECO_STEPS="eco_repair eco_route_repair eco_swap eco_swap_apply"

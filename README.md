@@ -119,7 +119,9 @@ on the placed database, and the floorplan check with its bad case. A dry run
 on a fresh clone of commit 596bb48 with an empty HOME passed in 21 min 0 s,
 on an otherwise idle machine; one of commit 268395d passed in 63 min 40 s
 at low priority beside a 14-thread detailed route, and one of commit
-90bd0b6 in 22 min 50 s on an idle machine.
+90bd0b6 in 22 min 50 s on an idle machine, and one of commit e87ff7e in
+14 min 57 s at low priority beside the synthesis and placement of
+`layout_r11`.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
@@ -128,19 +130,27 @@ from a clean checkout (synthesis, floorplan, placement, clock tree, global
 and detailed routing, the ECO stage and the GDS), then runs the full
 sign-off and the own checks. The flow stages are rerun when the content of
 an input changes, and each saves its database under `build/flow/`.
+The flow repeats exactly at a fixed thread count (`FLOW_THREADS`, 8 by
+default): `layout_r10` and `layout_r11` ran synthesis to the clock tree at
+8 threads, global route at 7 and detailed route at 14.
 Detailed routing refuses to start on a global route with overflow unless
 `FLOW_ALLOW_OVERFLOW=1` is given, and `FLOW_DRT_END_ITER=N` bounds it (and
 the ECO rounds) at N + 1 passes. Global routing is three sessions: the
-route, the clock balance on its parasitics, and repair. The ECO is two
-sessions by default: `eco_swap` extracts the routed database and chooses
-threshold voltage swaps (clock branches, the register files' clock
-paths, slew-limited drivers, setup and hold paths), and `eco_swap_apply`
-applies them to the routed database, whose wires stay as routed. The
-routed rounds (`make eco ECO_STEPS="eco_clock eco_route_clock eco_repair
-eco_route_repair eco"`: clock chains and far leaf moves, hold buffers,
-each with its detailed route at `ECO_THREADS`) did not converge on
-`layout_r10`. `FLOW_ECO_SKIP=1` passes the routed database through
-unchanged. OpenROAD reads a stage's script as it runs
+route, the clock balance on its parasitics, and repair. The ECO
+(`make eco`) runs two routed rounds and then the flavour swaps, each in a
+session of its own at `ECO_THREADS` (12): the clock round (`eco_clock`,
+clock chains and far leaf moves, and its incremental detailed route
+`eco_route_clock`), the repair round (`eco_repair`: slew, hold and setup
+repair on the clock round's extraction, and `eco_route_repair`, which
+routes the whole design from its guides, as every round named in
+`ECO_FULL_ROUTE` is), then `eco_swap`, which extracts the repaired
+database and chooses threshold voltage swaps, and `eco_swap_apply`, which
+applies them without changing a wire. Every extraction runs in a session
+of its own (`flow/extract.tcl`), since extraction rewrites the wires of
+the database it reads. `ECO_STEPS` names the steps to run, from the saved
+databases of the steps before them; `ECO_STEPS="eco_swap eco_swap_apply"`
+swaps flavours on the routed database alone, as in `layout_r10`.
+`FLOW_ECO_SKIP=1` passes the routed database through unchanged. OpenROAD reads a stage's script as it runs
 it, so a script in `flow/` must not be edited while a stage uses it. The clock tree
 check reads the clock balance's database with its global route SPEF
 (`make check_clock_tree CHECK_DATABASE=5_1_clock
