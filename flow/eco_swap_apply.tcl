@@ -2,12 +2,16 @@
 # eco_swap_apply.tcl : the ECO's flavour swaps on the routed database
 # ============================================================================
 # Applies the masters that eco_swap.tcl chose (5_3_eco_swaps.txt, every
-# cell with its master) to the ECO's input database (FLOW_ECO_INPUT), whose
-# wires stay as the detailed router wrote them, and fails on a cell it
-# cannot match or on a master of another layout. The extracted parasitics of eco_swap.tcl serve, since
-# no wire changes.
+# cell with its master) to a routed database (FLOW_ECO_APPLY_INPUT, by
+# default the ECO's input FLOW_ECO_INPUT), whose wires stay as the detailed
+# router wrote them, and fails on a cell it cannot match or on a master of
+# another layout. The extracted parasitics of eco_swap.tcl serve, since no
+# wire changes but those that eco_fix.tcl routed again, with the same pins.
 source [file join [file dirname [info script]] setup.tcl]
 set eco_input [expr {[info exists ::env(FLOW_ECO_INPUT)] ? $::env(FLOW_ECO_INPUT) : "5_route"}]
+if {[info exists ::env(FLOW_ECO_APPLY_INPUT)] && $::env(FLOW_ECO_APPLY_INPUT) ne ""} {
+  set eco_input $::env(FLOW_ECO_APPLY_INPUT)
+}
 read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 set db    [ord::get_db]
