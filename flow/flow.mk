@@ -78,15 +78,17 @@ route: global_route
 # (eco_repair, eco_route_repair) repairs slew, hold and setup on the
 # extracted parasitics. A round named in ECO_FULL_ROUTE is routed in full
 # from its guides (eco_route.tcl); the repair round's route so holds both
-# rounds' edits. eco_fix routes the nets that the repair round's route
-# left with a violation again, and the swaps chosen on the repair round's
-# extraction are applied to its database. The flavour swaps (eco_swap, eco_swap_apply) then
+# rounds' edits. eco_fix, named in ECO_STEPS before eco_swap_apply, routes
+# the nets that the repair round's route left with a violation again, and
+# the swaps are then applied to its database; on layout_r11 its incremental
+# route did not converge (one fault became 76 and DRT-1231), so it is not a
+# default step. The flavour swaps (eco_swap, eco_swap_apply) then
 # change no wire. ECO_STEPS="eco_swap eco_swap_apply" alone starts the
 # swaps from the routed database (the ECO of layout_r10).
 ECO_THREADS ?= 12
 ECO_FULL_ROUTE ?= repair
 ECO_ROUTED   = eco_clock eco_route_clock eco_repair eco_route_repair
-ECO_STEPS   ?= $(ECO_ROUTED) eco_swap eco_fix eco_swap_apply
+ECO_STEPS   ?= $(ECO_ROUTED) eco_swap eco_swap_apply
 ECO_INPUT   ?= $(if $(filter eco_route_repair,$(ECO_STEPS)),5_3_eco_repair,5_route)
 ECO_APPLY_INPUT ?= $(if $(filter eco_fix,$(ECO_STEPS)),5_3_eco_fix,$(ECO_INPUT))
 
