@@ -147,3 +147,67 @@ databases stand, and the ECO went on from the repair round:
 .. code-block:: text
 
    make eco ECO_STEPS="eco_repair eco_route_repair eco_swap eco_swap_apply"
+
+5. Routed ECO: the full route, the last violation and the swaps
+===============================================================
+
+``eco_repair`` gave the same edits as in section 4 (4 slew buffers, 257
+hold buffers, 6 cells resized, 531 nets), and now passed its placement
+check. The full route of its database (``eco_route_repair``, 4,501 s at
+12 threads, peak 40.2 GB) went 43,567, 10,129, 8,357, 649, 266, 150, 139,
+107, 94, 66, 28, 20, 20, 14, 14, 14, 14, 18, 5, 5, 5 and then 1 violation
+at every pass to its end:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: obstruction: (30 of them) net:net17405
+     bbox = (153.7310, 100.7360) - (153.7920, 100.7680) on Layer M6
+
+The fault lies at the notch's inner corner, between one net's M6 wire and
+the routing obstruction over the notch. ``eco_fix.tcl`` (commit b145194)
+takes the nets that such a report names, removes their wires, routes them
+again incrementally and fails unless that route ends clean; the flavour
+swaps are chosen on the repair round's extraction and applied to its
+database. ``eco_fix`` reads only the repair round's database, so it ran
+beside ``eco_swap``, whose output it does not use. It did not serve: its
+incremental route of the one net counted 77 violations after its first
+pass and 76 after its second, and then stopped with ``DRT-1231`` on
+``u_config_ring.shadow[196]/SE``, a scan enable pin of a net it had not
+touched, as in the clock round. It was stopped, and is not a default
+step (``ECO_STEPS``). The final database is therefore the repair round's
+full route with the swaps applied (``make eco ECO_STEPS=eco_swap_apply
+ECO_INPUT=5_3_eco_repair``, then ``make final``), and carries that one
+M6 spacing fault.
+
+While ``eco_fix`` ran, a ``make final`` queued behind the ECO found the
+ECO's scripts changed (``eco_fix.tcl`` had been added) and started the
+whole ECO again; it was stopped in its clock round's route, after its
+``eco_clock`` had written ``5_3_eco_clock_edit.odb`` again from the same
+inputs. No database that the final stage read was rewritten.
+
+``eco_swap`` on the repair round's extraction (``5_3_eco.txt``):
+
+.. code-block:: text
+
+   branch trim u_slice[2].u_pair.u_sums_gate.u_cell_clone_7       429.3 ->   422.6 ps (median 397.8), 1 of 10 stages faster
+   branch trim u_slice[1].u_pair.u_release_gate.u_cell_clone_8    439.8 ->   425.2 ps (median 397.8), 2 of 10 stages faster
+   slew swaps: round 2, 1 drivers, 0 faster, 2 slew violations left
+   setup swaps: round 0, 1 failing endpoints, worst 3.0 ps, 11 cells faster
+   eco swap: 23 cells changed flavour, no cell added, removed or resized
+
+============== ================== ================== ==================
+Figure         Routed, before ECO After clock round  After the ECO
+============== ================== ================== ==================
+Setup WNS slow -30.8 ps           -25.0 ps           +3.0 ps
+Hold WNS slow  -57.3 ps           -6.4 ps            +5.9 ps
+Hold WNS fast  -66.8 ps           -25.1 ps           +2.3 ps
+Hold TNS fast  -888 ps            -353 ps            0
+Cells          82,340             --                 82,473
+Cell area      12,990 um2         --                 12,996.2 um2
+SLVT share     8.0%               --                 8.1%
+============== ================== ================== ==================
+
+The middle column is read on the clock round's database with its 455
+routing faults, so it is approximate. Two slew violations stay on nets
+whose drivers have no faster flavour.
