@@ -8,14 +8,14 @@ is one flat, L-shaped ASAP7 block at 1.0 GHz with eight 64x256 SRAM banks and
 two 64x64 register files, 73,600 cells at 16 multiply lanes (measured at the
 first synthesis, against the first estimate of 52,000).
 
-![Layout of run layout_r10: the L-shaped die, the ten macros by name, cell density and pins](runs/layout.png)
+![Layout of run layout_r11: the L-shaped die, the ten macros by name, cell density and pins](runs/layout.png)
 
-The picture is the routed database of run ``layout_r10`` (detailed route
-with no violations; its ECO swapped flavours only, so the final layout has
-the same placement and wires), the newest routed design, drawn by
-`scripts/layout_picture.py` from its DEF: the die outline, the eight
-banks and two register files, standard cell density in 5 um bins and the
-pins by group.
+The picture is the final database of run ``layout_r11`` (the rebuild with
+the routed ECO rounds: the repair round routed in full, then flavour
+swaps, `runs/layout_r11.rst`), the newest routed design, drawn by
+`scripts/layout_picture.py` from its DEF (`6_final.def`): the die outline,
+the eight banks and two register files, standard cell density in 5 um bins
+and the pins by group.
 
 ## Targets and results
 
