@@ -211,3 +211,86 @@ SLVT share     8.0%               --                 8.1%
 The middle column is read on the clock round's database with its 455
 routing faults, so it is approximate. Two slew violations stay on nets
 whose drivers have no faster flavour.
+
+6. Final stage and the full sign-off run
+========================================
+
+``make final`` wrote ``6_final.odb``, the GDS and the netlist from the
+ECO's database (the scripts of commit f4cc140; no short path end to trim).
+The full sign-off run, the command that ``make signoff`` runs, at 12
+cores, took 1,229 s:
+
+.. code-block:: text
+
+   signoff run signoff/sussexite_agg.toml --record -j 12 --out build/signoff/full
+   SIGNOFF FAIL sussexite_agg (not signed off): 24 passed; failed: routing, slack;
+     open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row sussexite_agg:slack: remove the row
+   fail rules/Metal_Spacing/M6: 1 in .../routing/violations.txt: net17405 and obstruction: ... at 153.762 100.752 um
+   fail slew/func/TT (clocks): 60.097 ps (at most 60), u_egress.entries[2].entry_data[244]$_DFF_P_/CLK; 1 of 14984 pins over
+   fail slew/func/SS: 2 pins over; worst u_multiply_array.u_carry_save_gate.u_cell/SE 0.3301 ns (at most 0.32),
+        u_multiply_array.u_carry_save_gate.u_cell_clone_1/SE 0.326 ns (at most 0.32)
+   (TT and FF, and the shift and mbist modes: the same two pins, 324.0 to 329.8 ps)
+
+**Setup and hold now pass in every mode and corner**: setup +3.0 ps
+(``setup_slack_ns`` 0.003045) and hold +2.3 ps (``hold_slack_ns``
+0.002333), so the pending slack row of ``layout_r10`` failed as stale.
+DRC and LVS pass; the router rule check fails on the one M6 spacing
+fault of section 5. The clock pin slew miss fell from 13 pins up to
+150.7 ps to one pin 0.1 ps over; the data slew misses from 7 and 15 pins
+up to 336.4 ps to the two scan enable pins of one clock gate and its
+clone. Power is 87.05 mW; static drop 1.87% on VDD (13.1 mV at the bitmap
+file) and 1.52% on VSS (10.6 mV at the state file), at most 2.4%.
+Coverage (98.97% of lines, 98.58% of branches) and mutants (93.3%, 80%)
+are as before.
+
+The own checks on the final database with its extracted SPEF (``make
+own_checks CHECK_THREADS=2 CHECK_SPEF_SLOW=build/flow/6_final.spef
+CHECK_SPEF_FAST=build/flow/6_final.spef``, beside the sign-off run):
+utilization (59.45%), SLVT share (8.13%), release interval, scan shift
+through every chain, the four-state reset and the memory BIST on the
+final netlist pass; ``make own_checks_bad_cases`` saw every bad case fail
+for its reason, the ECO apply cases of section 2 included. The clock
+tree check fails one item of twelve:
+
+.. code-block:: text
+
+   clock     corner registers      min   median      max     skew  port regs port mean port offset
+   clk       slow       14551    371.6    397.8    431.0     59.5       1811     396.8       24.7
+   clk       fast       14551    199.3    211.5    240.3     41.0       1811     212.3        8.7
+   ring_clk  slow         433    142.0    158.5    163.1     21.1         84     147.9        5.9
+   ring_clk  fast         433     70.0     79.4     82.9     12.9         84      75.0        5.0
+   u_slice[2].u_pair.u_bank_high.u_macro        clk         81.0       38.0
+   FAIL clk fast macro clock lead            38.0 ps least (at least 40 ps)
+
+============================ ===================== =====================
+Figure                       ``layout_r10``        ``layout_r11``
+============================ ===================== =====================
+Setup, every mode            +12.8 ps              +3.0 ps
+Hold, every mode             -42.0 ps (28 at FF)   +2.3 ps
+Clock pin slew at TT         150.7 ps, 13 pins     60.097 ps, 1 pin
+Data pin slew at SS          336.4 ps, 7 pins      330.1 ps, 2 pins
+Router rule faults           0                     1 (M6 spacing)
+DRC, LVS                     pass                  pass
+``clk`` skew slow / fast     92.3 / 88.3 ps        59.5 / 41.0 ps
+Least fast macro lead        32.1 ps               38.0 ps
+Insertion, slow              473.5 ps              431.0 ps
+Power                        87.38 mW              87.05 mW
+Static drop VDD / VSS        1.87% / 1.52%         1.87% / 1.52%
+============================ ===================== =====================
+
+``signoff/pending`` now lists exactly the four open items with these
+figures (routing, clocks, electrical, and the own check's macro lead), and
+the slack row is gone. A second sign-off run with that list followed
+(section 7). Each open item needs a wire change at a few places; the
+incremental ECO route of this router did not converge on this design in
+three tries (``layout_r10``'s clock round, ``layout_r11``'s clock round
+and ``eco_fix``), while full routes from guides converge in 70 to 75
+minutes, so the next step is one more full-route round with the four
+fixes: the net at the notch given a guide off the obstruction, a stronger
+driver for the carry save gates' test enable, a leaf buffer nearer
+``u_egress.entries[2]``, and one chain stage less before pair 2's high
+bank.

@@ -72,6 +72,13 @@ layout_r10, routed         routed    -30.8 ps   -121 ps     -66.8 ps   0        
 layout_r10, routed ECO     ECO route --         --          --         0          2.85M 12,990 um2   ``layout_r9.rst``
 layout_r10, flavour ECO    ECO       +8.9 ps    0           -42.0 ps   0          0     12,990 um2   ``layout_r9.rst``
 layout_r10, sign-off       sign-off  +12.8 ps   0           -42.0 ps   0          0     12,996 um2   ``layout_r9.rst``
+layout_r11 (rebuild)       GR        +20.7 ps   0           -60.3 ps   0          --    12,990 um2   ``layout_r11.rst``
+layout_r11, routed         routed    -30.8 ps   -121 ps     -66.8 ps   0          0     12,990 um2   ``layout_r11.rst``
+layout_r11, clock round    ECO route -25.0 ps   -183 ps     -25.1 ps   0          455   --           ``layout_r11.rst``
+layout_r11, full reroute   ECO route --         --          --         0          1     --           ``layout_r11.rst``
+layout_r11, eco_fix        ECO route --         --          --         0          76    --           ``layout_r11.rst``
+layout_r11, after swaps    ECO       +3.0 ps    0           +2.3 ps    0          1     12,996 um2   ``layout_r11.rst``
+layout_r11, sign-off       sign-off  +3.0 ps    0           +2.3 ps    0          1     13,002 um2   ``layout_r11.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair

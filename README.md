@@ -30,53 +30,52 @@ macros' typical-only views and is an estimate.
 | Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan stage of `layout_r2` to `layout_r4` |
 | Port to bank write | at most 6 cycles | 5 cycles (RTL assertion) | every bench run |
 | Release arbitration | 1 cycle, grant and flag clear | 1 cycle (RTL assertion) | every bench run |
-| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | met: +12.8 ps in every mode after the threshold voltage ECO (-30.8 ps on the routed database before it) | sign-off run of `layout_r10`, 5b116a0 |
-| Hold, both corners | 8 ps uncertainty | open: -42.0 ps at FF (28 endpoints) and -19.0 ps at TT (4), all direct scan links QN to SI that need hold buffers, which need a routed ECO; SS passes | sign-off run of `layout_r10`, 5b116a0 |
-| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: slow skew 92.3 ps, port registers 31.4 / 16.6 ps, insertion 473.5 ps, slow lead at most 107.6 ps and every `ring_clk` item pass; fast skew 88.3 ps (one far leaf of seven registers) and the register files' fast lead 32.1 ps fail | own check on `layout_r10`'s final database, extracted, 5b116a0 |
-| Port budgets | 450 / 500 / 400 ps, ring 2 ns | met: sdc and constrained pass; port registers within 31.4 / 16.6 ps of their mean (the clocks check's bound of 50 ps passes); clock pin slew at TT fails (150.7 ps on 13 pins, at most 60) | sign-off run of `layout_r10`, 5b116a0 |
-| SLVT share | at most 28% of cells | 8.18% | own check on `layout_r10`'s final database, 5b116a0 |
+| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | met: +3.0 ps in every mode after the routed ECO (-30.8 ps on the routed database before it) | sign-off run of `layout_r11`, f4cc140 |
+| Hold, both corners | 8 ps uncertainty | met: +2.3 ps in every mode and corner (257 hold buffers in the ECO's repair round; `layout_r10` -42.0 ps) | sign-off run of `layout_r11`, f4cc140 |
+| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: skew 59.5 / 41.0 ps, port registers 24.7 / 8.7 ps, insertion 431.0 ps, slow lead at most 105.8 ps and every `ring_clk` item pass; the fast lead of pair 2's high bank is 38.0 ps (the other nine macros 40.4 to 51.5 ps) | own check on `layout_r11`'s final database, extracted, f4cc140 |
+| Port budgets | 450 / 500 / 400 ps, ring 2 ns | met: sdc and constrained pass; port registers within 24.7 / 8.7 ps of their mean; clock pin slew at TT fails on one pin by 0.1 ps (60.097 ps, at most 60) | sign-off run of `layout_r11`, f4cc140 |
+| SLVT share | at most 28% of cells | 8.13% | own check on `layout_r11`'s final database, f4cc140 |
 | Starting utilization | 54% | 53.95% over the L core | floorplan, every run |
-| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | met: 1.87% VDD, 1.52% VSS at 87.38 mW; 2.34% and 1.90% at 1.25 x (`runs/ir_report_r10.txt`) | sign-off run of `layout_r10`, 5b116a0 |
+| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | met: 1.87% VDD, 1.52% VSS at 87.05 mW; 2.33% and 1.89% at 1.25 x (`runs/ir_report_r11.txt`) | sign-off run of `layout_r11`, f4cc140 |
 | Global route | no overflow | met: 0 overflowing edges with M4 and M6 derated 10% and 8% (3 and 2 edges in `layout_r9` and `layout_r9b`, where nets cross the low banks on M6) | `layout_r10`, b2bdcca |
-| Routing, DRC, LVS | clean | met: the detailed route converged to 0 violations in 13 passes without escape variables, and sign-off's routing, DRC and LVS checks pass; slew at 7 (SS) and 15 (FF) data pins over 320 ps, at most 16.4 ps over, stays open | sign-off run of `layout_r10`, 5b116a0 |
-| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,487 after the tree, 82,340 after global route repair and in the final design | `layout_r10` |
-| Coverage | 90% of lines and branches | 98.97% of lines, 98.58% of branches | sign-off run of `layout_r10`, 5b116a0 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off run of `layout_r10`, 5b116a0 |
+| Routing, DRC, LVS | clean | open: DRC and LVS pass; the router rule check fails on one M6 spacing fault at the notch's inner corner left by the ECO's full route (`layout_r10`, whose ECO placed no cell, had none); slew at 2 scan enable pins of one clock gate and its clone, at most 10.1 ps over 320 ps, stays open | sign-off run of `layout_r11`, f4cc140 |
+| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,487 after the tree, 82,340 after global route repair, 82,473 in the final design | `layout_r11` |
+| Coverage | 90% of lines and branches | 98.97% of lines, 98.58% of branches | sign-off run of `layout_r11`, f4cc140 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off run of `layout_r11`, f4cc140 |
 
 ## Status
 
 The design is **not signed off**. The newest full sign-off run is of
-`layout_r10`'s final database at commit 5b116a0, after its threshold
-voltage ECO (`runs/layout_r9.rst`, section 10, and `runs/signoff.csv`):
+`layout_r11`'s final database, made by the scripts of commit f4cc140
+from an empty build folder (`runs/layout_r11.rst`, sections 1 and 6, and
+`runs/signoff.csv`):
 
-    SIGNOFF OPEN sussexite_agg (not signed off): 25 passed; open: slack, clocks, electrical
+    SIGNOFF FAIL sussexite_agg (not signed off): 24 passed; failed: routing, slack; open: clocks, electrical
 
-Function, bench, coverage, mutants, equivalence, crossings, gate-level
-simulation, constraints, placement, grid, macros, power, IR, routing, DRC
-and LVS pass. Three items stay open, each in `signoff/pending` with its
+Slack failed only because its pending row (from `layout_r10`) had
+nothing left to cover: setup (+3.0 ps) and hold (+2.3 ps) pass in every
+mode and corner. Function, bench, coverage, mutants, equivalence,
+crossings, gate-level simulation, constraints, placement, grid, macros,
+power, IR, DRC and LVS pass. Open, each in `signoff/pending` with its
 figure and cause:
 
-* slack: hold -42.0 ps at FF and -19.0 ps at TT on 28 direct scan links
-  (setup passes at +12.8 ps);
-* clocks: clock pin slew at TT up to 150.7 ps (at most 60) on 13 pins,
-  seven of them behind one leaf buffer 36 um from its registers;
-* electrical: 7 (SS) and 15 (FF) data pins at most 16.4 ps over the
-  320 ps slew limit.
+* routing: one M6 spacing fault at the notch's inner corner, which the
+  ECO's full detailed route left and an incremental route of the net did
+  not mend;
+* clocks: clock pin slew at TT of one register, 60.097 ps (at most 60);
+* electrical: slew at the test enable pins of the multiply array's carry
+  save clock gate and its clone, 330.1 and 326.0 ps (at most 320);
+* own clock tree check: the fast clock lead of pair 2's high bank,
+  38.0 ps (at least 40); every other clock tree item passes.
 
-All three need new cells or a moved buffer, that is an ECO with a
-detailed route. That route did not converge on this database: the
-router stopped with DRT-1231 on an untouched pin, and with that pin's
-net unrouted its first pass counted 2.85 million violations
-(`runs/layout_r9.rst`, section 8). The ECO that the sign-off run judged
-swaps threshold voltage flavours only, which changes no wire (section 9).
-The project's own clock tree check also fails the fast skew (88.3 ps, at
-most 50) and the register files' fast lead (32.1 ps, at least 40).
+Against `layout_r10` the routed ECO closed hold (-42.0 ps on 28 scan
+links), the clock skew (88.3 ps fast) and all but one clock pin slew
+(13 pins up to 150.7 ps). It did so by routing the whole design again
+from its guides after the ECO's edits, since the incremental ECO route
+did not converge on this design (`runs/layout_r11.rst`, sections 3 to 5).
 
-Release 1.0 is made from commit 8fa065f (`runs/release_1_0.rst`): on
-that checkout `make signoff` gave the same SIGNOFF OPEN and the own clock
-tree check's failure, and `signoff run --release` gave SIGNOFF FAIL on
-the same three items, as an open item fails under the release bars. The
-release is not signed off and goes on from this routed database.
+Release 1.0 is made from commit 8fa065f (`runs/release_1_0.rst`) and is
+not signed off; it stands on `layout_r10`'s database, not on this one.
 
 The hand-off timing models still cannot reproduce the block's port
 timing (a limit of the model writer, `runs/checks_r5.rst`), so the top
