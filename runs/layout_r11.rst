@@ -294,3 +294,42 @@ fixes: the net at the notch given a guide off the obstruction, a stronger
 driver for the carry save gates' test enable, a leaf buffer nearer
 ``u_egress.entries[2]``, and one chain stage less before pair 2's high
 bank.
+
+7. Second sign-off run, views and their checks
+==============================================
+
+With ``signoff/pending`` brought to the four open items, the same
+sign-off command ran again on the same database (1,310 s, beside the
+views checks):
+
+.. code-block:: text
+
+   signoff run signoff/sussexite_agg.toml --record -j 12 --out build/signoff/full2
+   SIGNOFF OPEN sussexite_agg (not signed off): 25 passed; open: routing, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack passes (72 of 72 items), and every figure equals section 6's.
+
+``make views`` wrote the abstract and a timing model per corner, each in
+a session of its own, from this final database. The checks ran with
+``make -k check_views_lef check_views_liberty_slow check_views_liberty_fast
+check_views_netlist``: the abstract passes every item (735 pins on the
+outline, the notch free on every layer); the netlist and SPEF read back
+reproduce the flow's figures exactly (setup 3.0 ps, hold 5.9 / 2.3 ps,
+0.0 ps apart); the timing models pass output setup and the port arcs and
+fail input setup, input hold and output hold, as in every run before
+(``runs/checks_r5.rst``, the model writer's limit):
+
+.. code-block:: text
+
+   slow: FAIL input setup   worst difference 39.5 ps (model less block) at in_job[8], 332 of 346 ports over 10 ps
+         FAIL input hold    worst difference 32.1 ps at scan_in[1], 346 of 346 ports over 10 ps
+         PASS output setup  worst difference -7.3 ps at out_bitmap[16], 0 of 385 ports over 10 ps
+         FAIL output hold   worst difference 273.4 ps at out_bitmap[50], 385 of 385 ports over 10 ps
+   fast: FAIL input setup   worst difference 23.7 ps at out_ready, 324 of 346 ports over 10 ps
+         FAIL input hold    worst difference 18.5 ps at scan_in[1], 311 of 346 ports over 10 ps
+         PASS output setup  worst difference -3.5 ps at out_bitmap[33], 0 of 385 ports over 10 ps
+         FAIL output hold   worst difference 191.0 ps at out_bitmap[50], 352 of 385 ports over 10 ps
+
+The top level therefore times the block flat from ``6_final.v`` and
+``6_final.spef`` (``doc/integration.rst``).
