@@ -118,7 +118,7 @@ reference model's tests, the flow through placement, the early sign-off run
 on the placed database, and the floorplan check with its bad case. A dry run
 on a fresh clone of commit 596bb48 with an empty HOME passed in 21 min 0 s,
 on an otherwise idle machine; one of commit 268395d passed in 63 min 40 s
-at low priority beside a 14-thread detailed route, and one of commit
+at low priority beside a 14-thread detailed route, one of commit
 90bd0b6 in 22 min 50 s on an idle machine, one of commit e87ff7e in
 14 min 57 s at low priority beside the synthesis and placement of
 `layout_r11`, and one of commit 0f4d9ba in 15 min 45 s on an otherwise
