@@ -3,13 +3,13 @@
 # ============================================================================
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 5_3_eco
+load_stage 5_4_patch
 
 write_db      $build_dir/6_final.odb
 write_def     $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_sdc     $build_dir/6_final.sdc
-file copy -force $build_dir/5_3_eco.spef $build_dir/6_final.spef
+file copy -force $build_dir/5_4_patch.spef $build_dir/6_final.spef
 
 # ----------------------------------------------------------------------------
 # GDS

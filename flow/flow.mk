@@ -6,15 +6,20 @@
 
 FLOW_BUILD    ?= $(CURDIR)/build/flow
 FLOW_THREADS  ?= 8
+# The router's and repair's results depend on the thread count, so each
+# stage has its own, as the runs of record used them.
+GLOBAL_ROUTE_THREADS ?= 7
+ROUTE_THREADS        ?= 14
 ORFS_RESULTS   = $(FLOW_BUILD)/results/asap7/sussexite_agg/base
 NETLIST        = $(ORFS_RESULTS)/1_2_yosys.v
 RTL_FILES      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES      = constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 RUN_STAGE      = scripts/run_stage.sh
-FLOW_STEPS     = env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(NETLIST) scripts/flow_steps.sh
+flow_steps_at  = env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(1) NETLIST=$(NETLIST) scripts/flow_steps.sh
+FLOW_STEPS     = $(call flow_steps_at,$(FLOW_THREADS))
 
-.PHONY: synth floorplan place cts global_route route eco final views check_floorplan check_floorplan_bad_case
+.PHONY: synth floorplan place cts global_route route eco patch final views check_floorplan check_floorplan_bad_case
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -62,12 +67,12 @@ global_route: cts
 	$(RUN_STAGE) $(FLOW_BUILD)/global_route.hash $(FLOW_BUILD)/5_1_repair.odb \
 	  $(FLOW_BUILD)/cts.hash flow/setup.tcl flow/report.tcl flow/global_route.tcl \
 	  flow/global_route_clock.tcl flow/global_route_repair.tcl flow/clock_balance.tcl $(SDC_FILES) -- \
-	  $(FLOW_STEPS) global_route global_route_clock global_route_repair
+	  $(call flow_steps_at,$(GLOBAL_ROUTE_THREADS)) global_route global_route_clock global_route_repair
 
 route: global_route
 	$(RUN_STAGE) $(FLOW_BUILD)/route.hash $(FLOW_BUILD)/5_route.odb \
 	  $(FLOW_BUILD)/global_route.hash flow/setup.tcl flow/report.tcl flow/detail_route.tcl -- \
-	  $(FLOW_STEPS) detail_route
+	  $(call flow_steps_at,$(ROUTE_THREADS)) detail_route
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -100,9 +105,28 @@ eco: route
 	    FLOW_ECO_APPLY_INPUT=$(ECO_APPLY_INPUT) FLOW_ECO_FULL_ROUTE="$(ECO_FULL_ROUTE)" NETLIST=$(NETLIST) \
 	  scripts/flow_steps.sh $(ECO_STEPS)
 
-final: eco
+# ----------------------------------------------------------------------------
+# Patch: last edits with every other wire held
+# ----------------------------------------------------------------------------
+# eco_patch makes the few edits that the ECO's last misses need (a clock
+# leaf's flavour, a buffer for far loads over the slew limit, a macro
+# chain stage, the nets that the last detailed route left with a
+# violation, named in PATCH_DRC), and eco_route_patch routes the unrouted
+# nets while every other routed net is held as fixed special wiring
+# (held_route.tcl), so that no other wire moves.
+PATCH_DRC ?= $(FLOW_BUILD)/$(if $(filter eco_fix,$(ECO_STEPS)),5_3_eco_fix_drc.rpt,$(if $(filter eco_route_repair,$(ECO_STEPS)),5_3_eco_repair_drc.rpt,5_2_route_drc.rpt))
+
+patch: eco
+	$(RUN_STAGE) $(FLOW_BUILD)/patch.hash $(FLOW_BUILD)/5_4_patch.odb \
+	  $(FLOW_BUILD)/eco.hash flow/setup.tcl flow/report.tcl flow/clock_balance.tcl flow/extract.tcl \
+	  flow/eco_common.tcl flow/held_route.tcl flow/held_route_scratch.tcl flow/eco_patch.tcl flow/eco_route_patch.tcl \
+	  $(SDC_FILES) -- \
+	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ECO_THREADS) FLOW_PATCH_DRC=$(PATCH_DRC) NETLIST=$(NETLIST) \
+	  scripts/flow_steps.sh eco_patch eco_route_patch
+
+final: patch
 	$(RUN_STAGE) $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/6_final.gds \
-	  $(FLOW_BUILD)/eco.hash flow/setup.tcl flow/final.tcl -- \
+	  $(FLOW_BUILD)/patch.hash flow/setup.tcl flow/final.tcl -- \
 	  $(FLOW_STEPS) final
 
 # Hand-off views: abstract, and a timing model for each corner in a

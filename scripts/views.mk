@@ -12,7 +12,7 @@ VIEWS_BUILD    ?= $(CURDIR)/build/views_check/$(notdir $(FLOW_BUILD))
 VIEWS_SIGNOFF  ?= $(CURDIR)/build/signoff/full
 VIEWS_RUN      ?=
 IR_EXCERPT     ?= runs/ir_report_$(VIEWS_RUN).txt
-VIEWS_REPORT   ?= $(FLOW_BUILD)/5_3_eco.txt
+VIEWS_REPORT   ?= $(FLOW_BUILD)/5_4_patch.txt
 VIEWS_BAD       = $(VIEWS_BUILD)/bad
 VIEWS_OPENROAD  = openroad -exit -no_init -threads 1
 KIT_LEF         = $(FLOW_HOME)/platforms/asap7/lef
@@ -117,8 +117,8 @@ lef_view_bad_case:
 	  scripts/check_views_lef.tcl > $(VIEWS_BAD)/lef_pin_missing.log 2>&1
 	grep -q '^FAIL signal pins .* 734 pins, 734 names, 735 port bits' $(VIEWS_BAD)/lef_pin_missing.log
 
-# The fast model is handed off as the slow one. Its clock-to-output arcs
-# are then hundreds of ps short at every output.
+# The fast models are handed off as the slow ones. Their clock-to-output
+# arcs are then hundreds of ps short at every output.
 liberty_view_bad_case: $(VIEWS_BUILD)/block_ports_slow.txt
 	@mkdir -p $(VIEWS_BAD)
 	! $(VIEWS_BAD_ENV) VIEWS_CORNER=slow VIEWS_LIB=$(FLOW_BUILD)/6_final_fast.lib \
