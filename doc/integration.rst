@@ -39,8 +39,10 @@ View                        File                                 Made by
 =========================== ==================================== ======================================
 Layout                      ``6_final.gds``                      ``flow/final.tcl``
 Abstract                    ``6_final.lef``                      ``flow/views.tcl``, slow session
-Timing model, slow corner   ``6_final_slow.lib``                 ``flow/views.tcl``, slow session
-Timing model, fast corner   ``6_final_fast.lib``                 ``flow/views.tcl``, fast session
+Timing model, slow corner   ``6_final_slow.lib``,                ``flow/views.tcl``, slow session
+                            ``6_final_slow_min.lib``
+Timing model, fast corner   ``6_final_fast.lib``,                ``flow/views.tcl``, fast session
+                            ``6_final_fast_min.lib``
 Netlist                     ``6_final.v``                        ``flow/final.tcl``
 Parasitics                  ``6_final.spef``                     ECO stage extraction
 Constraints                 ``constraints/func.sdc``,            hand-written, one per mode
@@ -50,23 +52,26 @@ Constraints                 ``constraints/func.sdc``,            hand-written, o
 Each timing model is written in a session with one corner loaded, with
 propagated clocks, the functional constraints and no driver on the inputs.
 The models therefore cover the functional mode only, and the top level
-times ``shift`` and ``mbist`` on the netlist and parasitics. The models'
-arcs do not carry the block's derates, so the top level applies its own
-derates to the block cell as to any other. One set of extraction rules
-serves both corners, so the one SPEF file is read for each corner
-(``read_spef -corner``).
+times ``shift`` and ``mbist`` on the netlist and parasitics. One set of
+extraction rules serves both corners, so the one SPEF file is read for each
+corner (``read_spef -corner``).
 
-The netlist and SPEF of ``layout_r2`` reproduce the flow's final timing
-exactly. Its timing models, rewritten by the present views stage, do not
-reproduce the block's port timing within 10 ps (``runs/views_r2.rst``).
-Each clock-to-output arc has one table, built from the latest arrival, so
-hold at the block's outputs reads up to 237.0 ps better through the slow
-model than in the block, and the input setup arcs are up to 43.9 ps
-optimistic, since one number per arc cannot carry the opposite derates of
-clock latency and data delay. This is a limit of the model writer. The top
-level therefore times the block's ports flat, from the netlist and SPEF.
-Like all of the run's timing these differences are estimates, since the
-macros' timing views are typical only.
+Each corner has two models of the same cell. ``6_final_CORNER.lib`` is read
+for max analysis and ``6_final_CORNER_min.lib`` for min analysis
+(``read_liberty -max`` and ``read_liberty -min``). They differ only in the
+clock-to-output arcs, which follow the latest path in the first and the
+earliest path in the second. ``write_timing_model`` builds every such arc
+from the latest path alone, and the views stage writes the second model by
+moving each arc to the earliest arrival of its output.
+
+The clock-to-output arcs do not carry the block's derates, so the top level
+applies its own derates to the block cell as to any other. The input setup
+and hold arcs do carry them, because a derate on cell delays never reaches
+a check arc. ``write_timing_model`` sets the derates aside, so the views
+stage moves each input check arc by what the derates add to the worst path
+behind it. A top level with other derates than the block's 5% must
+therefore write its own models. Like all of the run's timing the models'
+figures are estimates, since the macros' timing views are typical only.
 
 The abstract has the die's bounding box as its size, and its obstructions
 are cut to the L, so the notch stays free for the top level.

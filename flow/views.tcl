@@ -45,7 +45,94 @@ read_spef $build_dir/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name sussexite_agg_$corner $build_dir/6_final_$corner.lib
+set model $build_dir/6_final_$corner.lib
+write_timing_model -library_name sussexite_agg_$corner $model
+
+# ----------------------------------------------------------------------------
+# Derated check arcs and the early model
+# ----------------------------------------------------------------------------
+# The writer sets the derates aside, and the top level's derates reach the
+# model's delay arcs but never its check arcs. Each input check arc is moved
+# by what the derates add to the worst path behind it, found as the change
+# of that path's slack and of the port's own arrival. The writer also builds
+# each clock to output arc from the latest path alone, so a second model for
+# min analysis (read_liberty -min) moves it to the earliest.
+proc port_timing {} {
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set figures {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    set input [expr {[get_property $port direction] eq "input"}]
+    foreach delay {max min} {
+      foreach edge {rise fall} {
+        set side [expr {$input ? "-${edge}_from" : "-${edge}_to"}]
+        foreach path [find_timing_paths $side $port -path_delay $delay] {
+          set clock [get_name [get_property $path [expr {$input ? "endpoint_clock" : "startpoint_clock"}]]]
+          set points [get_property $path points]
+          set arrival [get_property [lindex $points [expr {$input ? 0 : "end"}]] arrival]
+          set slack [get_property $path slack]
+          set key [list $name $clock $edge $delay]
+          if {![dict exists $figures $key] || $slack < [lindex [dict get $figures $key] 0]} {
+            dict set figures $key [list $slack $arrival]
+          }
+        }
+      }
+    }
+  }
+  return $figures
+}
+
+# Port timing with and without derates
+set derated [port_timing]
+unset_timing_derate
+set_load 0 [all_outputs]
+set underated [port_timing]
+
+# Both models from the writer's
+set handle [open $model]
+set lines [split [string trimright [read $handle] \n] \n]
+close $handle
+set late_lines {}
+set early_lines {}
+foreach line $lines {
+  regexp {^\s*pin\("(.+)"\)} $line -> pin
+  regexp {^\s*related_pin\s*:\s*"(.+)"} $line -> clock
+  regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+  regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> table
+  if {![regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail]} {
+    lappend late_lines $line
+    lappend early_lines [regsub {^library \((\w+)\)} $line {library (\1_min)}]
+    continue
+  }
+  set late_shift 0.0
+  set early_shift 0.0
+  regexp {(rise|fall)} $table edge
+  if {[regexp {^(setup|hold)_} $type -> check] && $table in {rise_constraint fall_constraint}} {
+    set key [list $pin $clock $edge [dict get {setup max hold min} $check]]
+    if {[dict exists $derated $key] && [dict exists $underated $key]} {
+      lassign [dict get $derated $key] derated_slack derated_arrival
+      lassign [dict get $underated $key] underated_slack underated_arrival
+      set port_shift [expr {$check eq "setup" ? $underated_arrival - $derated_arrival : $derated_arrival - $underated_arrival}]
+      set late_shift [expr {$underated_slack - $derated_slack + $port_shift}]
+      set early_shift $late_shift
+    }
+  } elseif {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
+    set latest [list $pin $clock $edge max]
+    set earliest [list $pin $clock $edge min]
+    if {[dict exists $underated $latest] && [dict exists $underated $earliest]} {
+      set early_shift [expr {[lindex [dict get $underated $earliest] 1] - [lindex [dict get $underated $latest] 1]}]
+    }
+  }
+  lappend late_lines "$head[join [lmap value [split $values ,] { format %.5f [expr {$value + $late_shift}] }] ,]$tail"
+  lappend early_lines "$head[join [lmap value [split $values ,] { format %.5f [expr {$value + $early_shift}] }] ,]$tail"
+}
+set handle [open $model w]
+puts $handle [join $late_lines \n]
+close $handle
+set handle [open $build_dir/6_final_${corner}_min.lib w]
+puts $handle [join $early_lines \n]
+close $handle
 
 # ----------------------------------------------------------------------------
 # Abstract

@@ -3,9 +3,10 @@
 # ============================================================================
 # Environment: FLOW_BUILD, VIEWS_CORNER (slow or fast), VIEWS_BUILD,
 # VIEWS_BLOCK_PORTS (written by check_views_block_timing.tcl at the same
-# corner), and VIEWS_LIB for another model than 6_final_CORNER.lib. Every
-# port's worst setup and hold slack through the model must be within 10 ps
-# of the block's own. Exits with 1 if one is not, or the check cannot run.
+# corner), and VIEWS_LIB for another model than 6_final_CORNER.lib, whose
+# early model for min analysis is the same name with _min. Every port's
+# worst setup and hold slack through the models must be within 10 ps of the
+# block's own. Exits with 1 if one is not, or the check cannot run.
 source [file join [file dirname [info script]] check_views_common.tcl]
 
 set build_dir   $::env(FLOW_BUILD)
@@ -13,8 +14,9 @@ set views_dir   $::env(VIEWS_BUILD)
 set corner      $::env(VIEWS_CORNER)
 set block_ports $::env(VIEWS_BLOCK_PORTS)
 set model [expr {[info exists ::env(VIEWS_LIB)] ? $::env(VIEWS_LIB) : "$build_dir/6_final_$corner.lib"}]
+set early_model [file rootname $model]_min.lib
 set tolerance 10.0
-foreach path [list $model $block_ports $build_dir/6_final.lef $build_dir/6_final.v] { need_file "Liberty view" $path }
+foreach path [list $model $early_model $block_ports $build_dir/6_final.lef $build_dir/6_final.v] { need_file "Liberty view" $path }
 file mkdir $views_dir
 
 # ----------------------------------------------------------------------------
@@ -43,7 +45,8 @@ if {$block_corner ne $corner || $block_build ne [file normalize $build_dir] ||
 # Top with the block as one cell
 # ----------------------------------------------------------------------------
 read_corner_libraries $corner
-read_liberty $model
+read_liberty -max $model
+read_liberty -min $early_model
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $build_dir/6_final.lef
 write_block_top [block_ports $build_dir/6_final.v] $views_dir/liberty_top_$corner.v
@@ -54,9 +57,9 @@ if {[get_lib_cells -quiet */sussexite_agg] eq ""} {
 }
 
 # The top is timed with propagated clocks, as after its own tree, and its
-# derates apply to the block cell as to any other. write_timing_model sets
-# the block's derates aside while it builds the arcs, so the model carries
-# none of its own.
+# derates apply to the block cell as to any other. They reach the models'
+# clock to output arcs, which carry none of the block's own, and never a
+# check arc, which the views stage gives the block's derates.
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
 
@@ -112,7 +115,7 @@ dict for {name figures} $block {
   }
 }
 
-puts "Model $model at the $corner corner, $compared port checks compared"
+puts "Model $model and $early_model at the $corner corner, $compared port checks compared"
 dict for {clock arrivals} $reference {
   puts [format "Reference register of %s: %.1f ps late, %.1f ps early" $clock {*}$arrivals]
 }
