@@ -364,9 +364,20 @@ unless a corner is named.
   repairs slew, hold and setup on the clock round's extraction, and one
   detailed route in full from the guides carries both rounds' edits (the
   clock round's incremental route did not converge on runs layout_r10
-  and layout_r11). The flavour swaps (``eco_swap.tcl``) come last and
-  change no wire: slower chain stages, gate and tree cells on an early
-  branch, faster ones on a late branch.
+  and layout_r11). The flavour swaps (``eco_swap.tcl``) then change no
+  wire: slower chain stages, gate and tree cells on an early branch,
+  faster ones on a late branch. A last patch stage (``eco_patch.tcl``)
+  makes the few edits that the remaining misses call for, each found by
+  query on the extracted parasitics: a clock leaf whose latest register
+  pin reads over 63 ps of slew at the slow corner (59 ps at TT) takes its
+  next faster flavour, a net's loads over 290 ps of slew take a buffer at
+  their centre, a macro whose fast lead is under 42 ps loses the last
+  chain stage before its clock buffer where its slow lead stays at most
+  108 ps, and the nets that the ECO route left with a violation are routed
+  again, their guides kept out of the last global route column before the
+  notch wall. The nets that these edits unroute are routed with every
+  other routed net held as fixed wiring (``held_route.tcl``), so no other
+  wire moves.
 * Macro clocks. Each macro has a BUFx12 at its clock pins, fed from an
   upper tree net, never from a leaf net or a delay chain, chosen by its
   slow arrival. Its lead over the registers it exchanges data with (its own

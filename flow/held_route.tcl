@@ -202,9 +202,17 @@ proc held_route {prefix names held} {
   }
   puts $handle "END NETS\nEND DESIGN"
   close $handle
-  read_def -floorplan_initialize $prefix.nets.def
-
+  # Reading a DEF recomputes the core polygon from the rows, with a third
+  # less area on this block, so the one from before is put back.
   set block [ord::get_db_block]
+  set core  [$block getCoreAreaPolygon]
+  set core_points [[$core getPoints] size]
+  read_def -floorplan_initialize $prefix.nets.def
+  $block setCoreArea $core
+  if {[[[$block getCoreAreaPolygon] getPoints] size] != $core_points} {
+    error "held route: the core polygon changed while the routed nets were read back"
+  }
+
   foreach name $names {
     if {[[$block findNet $name] getWire] eq "NULL"} { error "held route: $name has no wire after reading it back" }
   }

@@ -55,7 +55,8 @@ own_checks:
 	echo "own checks on $(CHECK_DATABASE):"; cat $(CHECKS_BUILD)/summary.txt; exit $$status
 
 own_checks_bad_cases: utilization_bad_case slvt_share_bad_case clock_tree_bad_case \
-                      release_interval_bad_case checks_bad_cases eco_swap_apply_bad_case
+                      release_interval_bad_case checks_bad_cases eco_swap_apply_bad_case \
+                      held_route_bad_case
 	@echo "own checks: every bad case failed for its reason"
 
 # ----------------------------------------------------------------------------
@@ -243,3 +244,18 @@ checks_bad_cases: $(CHECK_NETLIST)
 	  > $(BAD_CASES)/bank_stuck_bit.log 2>&1
 	grep -q 'done 1 passed 0 banks 00001000 bitmap file 0 state file 0' $(BAD_CASES)/bank_stuck_bit.log
 	@echo "netlist bad cases: every check failed on its fault"
+
+# ----------------------------------------------------------------------------
+# Held-net route
+# ----------------------------------------------------------------------------
+# A short wire on the floorplan's first net is held and released, and the
+# release must stop when the router wired a held net or a held net has
+# more special wiring.
+HELD_ROUTE_CASES = $(BAD_CASES)/held_route
+
+held_route_bad_case:
+	@test -f $(FLOORPLAN_ODB) || { echo "FAIL no database $(FLOORPLAN_ODB) for the held route cases"; exit 1; }
+	@rm -rf $(HELD_ROUTE_CASES) && mkdir -p $(HELD_ROUTE_CASES)
+	@CASES_DB=$(FLOORPLAN_ODB) CASES_DIR=$(HELD_ROUTE_CASES) openroad -exit -no_init scripts/held_route_cases.tcl \
+	  > $(HELD_ROUTE_CASES)/cases.log 2>&1; status=$$?; grep -E '^(PASS|FAIL)' $(HELD_ROUTE_CASES)/cases.log; \
+	  grep -q '^PASS held route cases' $(HELD_ROUTE_CASES)/cases.log && exit $$status

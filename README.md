@@ -131,9 +131,11 @@ from a clean checkout (synthesis, floorplan, placement, clock tree, global
 and detailed routing, the ECO stage and the GDS), then runs the full
 sign-off and the own checks. The flow stages are rerun when the content of
 an input changes, and each saves its database under `build/flow/`.
-The flow repeats exactly at a fixed thread count (`FLOW_THREADS`, 8 by
-default): `layout_r10` and `layout_r11` ran synthesis to the clock tree at
-8 threads, global route at 7 and detailed route at 14.
+The flow repeats exactly at a fixed thread count, so each stage has its
+own: synthesis to the clock tree at `FLOW_THREADS` (8), global route at
+`GLOBAL_ROUTE_THREADS` (7), detailed route at `ROUTE_THREADS` (14), and
+the ECO and patch stages at `ECO_THREADS` (12), as `layout_r10` to
+`layout_r12` ran them.
 Detailed routing refuses to start on a global route with overflow unless
 `FLOW_ALLOW_OVERFLOW=1` is given, and `FLOW_DRT_END_ITER=N` bounds it (and
 the ECO rounds) at N + 1 passes. Global routing is three sessions: the
@@ -151,7 +153,15 @@ of its own (`flow/extract.tcl`), since extraction rewrites the wires of
 the database it reads. `ECO_STEPS` names the steps to run, from the saved
 databases of the steps before them; `ECO_STEPS="eco_swap eco_swap_apply"`
 swaps flavours on the routed database alone, as in `layout_r10`.
-`FLOW_ECO_SKIP=1` passes the routed database through unchanged. OpenROAD reads a stage's script as it runs
+`FLOW_ECO_SKIP=1` passes the routed database through unchanged.
+The patch stage (`make patch`) follows the ECO: `eco_patch` makes the
+last edits on the ECO's extraction (a faster flavour for a clock leaf
+whose pin slew is near its limit, a buffer at the centre of a net's loads
+that are over 290 ps of slew, one macro chain stage less where a fast
+lead is under 42 ps, and the nets that the ECO route left with a
+violation), and `eco_route_patch` routes the nets that these edits
+unrouted in a scratch session in which every other routed net is held as
+fixed special wiring, then reads them back (`flow/held_route.tcl`). OpenROAD reads a stage's script as it runs
 it, so a script in `flow/` must not be edited while a stage uses it. The clock tree
 check reads the clock balance's database with its global route SPEF
 (`make check_clock_tree CHECK_DATABASE=5_1_clock
