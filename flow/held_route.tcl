@@ -146,13 +146,16 @@ proc write_route_guides {file names} {
 
 # Routes the held database's unrouted nets in a scratch session and reads
 # their wires back into this one, once the held nets are released.
-proc held_route {prefix names held} {
+# Blockages ({layer x1 y1 x2 y2} in database units) exist only in the
+# scratch session.
+proc held_route {prefix names held {blockages {}}} {
   global project_dir
   set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
   write_route_guides $prefix.guide $names
   write_def $prefix.held.def
   if {[catch {
     exec env FLOW_SCRATCH_DEF=$prefix.held.def FLOW_SCRATCH_GUIDE=$prefix.guide \
+      FLOW_SCRATCH_BLOCKAGES=$blockages \
       FLOW_SCRATCH_OUT=$prefix.routed.def FLOW_SCRATCH_DRC=${prefix}_drc.rpt \
       openroad -exit -no_init -threads $threads $project_dir/flow/held_route_scratch.tcl \
       > ${prefix}_route.log 2>@1

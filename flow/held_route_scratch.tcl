@@ -12,7 +12,14 @@ read_def $::env(FLOW_SCRATCH_DEF)
 set_routing_layers -signal M2-M7 -clock M4-M7
 read_guides $::env(FLOW_SCRATCH_GUIDE)
 
+set block [ord::get_db_block]
+foreach blockage $::env(FLOW_SCRATCH_BLOCKAGES) {
+  lassign $blockage layer x1 y1 x2 y2
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+}
+
 detailed_route \
   -output_drc $::env(FLOW_SCRATCH_DRC) \
+  -clean_patches \
   -verbose 1
 write_def $::env(FLOW_SCRATCH_OUT)
