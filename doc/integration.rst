@@ -16,10 +16,9 @@ The block is flat. It holds no partition of its own, so flat timing across
 a hierarchy has nothing to combine inside it, and the top level's flat
 timing reads the block's netlist and parasitics as one more level.
 
-The figures below come from the runs named at each, none of them
-signed off: the views checks from ``layout_r2`` (``runs/views_r2.rst``)
-and ``layout_r10`` (``runs/layout_r9.rst``, section 10), the clocks and
-IR from ``layout_r11`` (``runs/layout_r11.rst``, section 6). The macros have typical-only timing and power views, so every
+The figures below come from the runs named at each. The clocks and IR
+are those of ``layout_r12``, the signed-off design
+(``runs/layout_r12.rst``, section 5). The macros have typical-only timing and power views, so every
 timing and IR figure that passes through a macro is an estimate.
 
 2. Views
@@ -144,11 +143,11 @@ straps under the pad, at the pad's centre and 8 um either side
 The specification's static IR limit is 3% at 1.25 times the peak workload
 power. The block's share of it is the whole 3%, measured from its bumps to
 its cell rails, and the switch top level must add its own drop ahead of
-the bumps. In the sign-off run of ``layout_r11``'s final database (87.05
+the bumps. In the sign-off run of ``layout_r12``'s final database (87.04
 mW), scaled to 1.25 times the workload power, the block alone drops at
 most 2.33% on VDD, at the bitmap register file on the west edge, and
-1.89% on VSS, at the state register file (``runs/ir_report_r11.txt``,
-``runs/layout_r11.rst``, section 6). These figures are an estimate, since the macros'
+1.89% on VSS, at the state register file (``runs/ir_report_r12.txt``,
+``runs/layout_r12.rst``, section 5). These figures are an estimate, since the macros'
 power comes from their typical-only views.
 
 5. Clocks
@@ -157,15 +156,14 @@ power comes from their typical-only views.
 ``clk`` enters on the south edge at x = 128.172 um (M5) and ``ring_clk`` at
 x = 59.292 um (M5). The two clocks are asynchronous. The insertion delay
 from each clock pin to the block's registers is listed below, from the own
-clock tree check (``scripts/check_clock_tree.tcl``) on run ``layout_r11``'s
-final database (``6_final.odb``, after its routed ECO and flavour swaps)
-with its extracted parasitics (``runs/layout_r11.rst``, section 6). The block is not
-signed off, so these are the best routed figures, not signed ones.
+clock tree check (``scripts/check_clock_tree.tcl``) on run ``layout_r12``'s
+final database (``6_final.odb``, after its routed ECO, flavour swaps and
+patch) with its extracted parasitics (``runs/layout_r12.rst``, section 5).
 
 ============ ======= =========== ========== ========== ========= ================
 Clock        Corner  Registers   Least, ps  Median, ps Most, ps  Port mean, ps
 ============ ======= =========== ========== ========== ========= ================
-``clk``      slow    14,551      371.6      397.8      431.0     396.8
+``clk``      slow    14,551      371.6      397.8      431.0     396.9
 ``clk``      fast    14,551      199.3      211.5      240.3     212.3
 ``ring_clk`` slow    433         142.0      158.5      163.1     147.9
 ``ring_clk`` fast    433         70.0       79.4       82.9      75.0
@@ -175,7 +173,7 @@ The port budgets count from the mean clock arrival of the registers on the
 block's ports (the last column), so the top level's tree must clock the
 block's clock pins earlier than the top's own registers on those ports by
 that mean at each corner, within the top's own skew budget. In
-``layout_r11`` the port registers sat within 24.7 ps (slow) and 8.7 ps
+``layout_r12`` the port registers sat within 24.7 ps (slow) and 8.7 ps
 (fast) of their mean, against the 50 and 25 ps that the plan allows.
 
 6. Port budgets

@@ -79,6 +79,10 @@ layout_r11, full reroute   ECO route --         --          --         0        
 layout_r11, eco_fix        ECO route --         --          --         0          76    --           ``layout_r11.rst``
 layout_r11, after swaps    ECO       +3.0 ps    0           +2.3 ps    0          1     12,996 um2   ``layout_r11.rst``
 layout_r11, sign-off       sign-off  +3.0 ps    0           +2.3 ps    0          1     13,002 um2   ``layout_r11.rst``
+layout_r12, held route 1   patch     --         --          --         0          1     --           ``layout_r12.rst``
+layout_r12, first patch    sign-off  +3.0 ps    0           +2.3 ps    0          4     13,002 um2   ``layout_r12.rst``
+layout_r12, patch          patch     +3.0 ps    0           +2.3 ps    0          0     12,996 um2   ``layout_r12.rst``
+layout_r12, sign-off       sign-off  +3.0 ps    0           +2.3 ps    0          0     13,002 um2   ``layout_r12.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair

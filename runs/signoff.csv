@@ -8,11 +8,11 @@ sussexite_agg,core_area_um2,58632.6
 sussexite_agg,die_area_um2,59129.9
 sussexite_agg,excepted_endpoints,2109
 sussexite_agg,exceptions,13
-sussexite_agg,hold_slack_ns,0.002333
+sussexite_agg,hold_slack_ns,0.002328
 sussexite_agg,max_delays_ns,13
 sussexite_agg,period_ns,1
-sussexite_agg,power_mw,87.0486
-sussexite_agg,setup_slack_ns,0.003045
+sussexite_agg,power_mw,87.0448
+sussexite_agg,setup_slack_ns,0.003049
 sussexite_agg,synth_cells,73975
 sussexite_agg,timed_endpoints,98506
-sussexite_agg,wire_length_um,964119
+sussexite_agg,wire_length_um,964160

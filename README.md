@@ -8,80 +8,73 @@ is one flat, L-shaped ASAP7 block at 1.0 GHz with eight 64x256 SRAM banks and
 two 64x64 register files, 73,600 cells at 16 multiply lanes (measured at the
 first synthesis, against the first estimate of 52,000).
 
-![Layout of run layout_r11: the L-shaped die, the ten macros by name, cell density and pins](runs/layout.png)
+![Layout of run layout_r12: the L-shaped die, the ten macros by name, cell density and pins](runs/layout.png)
 
-The picture is the final database of run ``layout_r11`` (the rebuild with
-the routed ECO rounds: the repair round routed in full, then flavour
-swaps, `runs/layout_r11.rst`), the newest routed design, drawn by
+The picture is the final database of run ``layout_r12`` (the rebuild of
+``layout_r11`` with its routed ECO, then the patch stage,
+`runs/layout_r12.rst`), the design that is signed off, drawn by
 `scripts/layout_picture.py` from its DEF (`6_final.def`): the die outline,
 the eight banks and two register files, standard cell density in 5 um bins
 and the pins by group.
 
 ## Targets and results
 
-The table lists each target of the specification with the best measured
-result and the run and commit that gave it. All timing rests on the
-macros' typical-only views and is an estimate.
+The table lists each target of the specification with the measured result
+and the run and commit that gave it. The sign-off run is of `layout_r12`'s
+final database, made by the scripts of commit c8586f9. All timing rests on
+the macros' typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Contribution rate | at most 4.0 cycles a packet | 4.000 | sign-off bench `workload`, 4c8df63 |
-| Release rate | at most 8.0 cycles a release (128 / 16 lanes) | 8.000 (goal passes) | `signoff --only lock,design,bench,goals`, 4c8df63 |
-| Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,130 um2, L of 44,347.5 um2 | floorplan stage of `layout_r2` to `layout_r4` |
+| Contribution rate | at most 4.0 cycles a packet | 4.000 | sign-off run of `layout_r12` (bench `workload`), c8586f9 |
+| Release rate | at most 8.0 cycles a release (128 / 16 lanes) | 8.000 (goal passes) | sign-off run of `layout_r12`, c8586f9 |
+| Die area | at most 59,130 um2 (bounding box) | 307.584 x 192.240 um = 59,129.9 um2, L of 44,347.5 um2 | sign-off run of `layout_r12`, c8586f9 |
 | Port to bank write | at most 6 cycles | 5 cycles (RTL assertion) | every bench run |
 | Release arbitration | 1 cycle, grant and flag clear | 1 cycle (RTL assertion) | every bench run |
-| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | met: +3.0 ps in every mode after the routed ECO (-30.8 ps on the routed database before it) | sign-off run of `layout_r11`, f4cc140 |
-| Hold, both corners | 8 ps uncertainty | met: +2.3 ps in every mode and corner (257 hold buffers in the ECO's repair round; `layout_r10` -42.0 ps) | sign-off run of `layout_r11`, f4cc140 |
-| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | open: skew 59.5 / 41.0 ps, port registers 24.7 / 8.7 ps, insertion 431.0 ps, slow lead at most 105.8 ps and every `ring_clk` item pass; the fast lead of pair 2's high bank is 38.0 ps (the other nine macros 40.4 to 51.5 ps) | own check on `layout_r11`'s final database, extracted, f4cc140 |
-| Port budgets | 450 / 500 / 400 ps, ring 2 ns | met: sdc and constrained pass; port registers within 24.7 / 8.7 ps of their mean; clock pin slew at TT fails on one pin by 0.1 ps (60.097 ps, at most 60) | sign-off run of `layout_r11`, f4cc140 |
-| SLVT share | at most 28% of cells | 8.13% | own check on `layout_r11`'s final database, f4cc140 |
-| Starting utilization | 54% | 53.95% over the L core | floorplan, every run |
-| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | met: 1.87% VDD, 1.52% VSS at 87.05 mW; 2.33% and 1.89% at 1.25 x (`runs/ir_report_r11.txt`) | sign-off run of `layout_r11`, f4cc140 |
-| Global route | no overflow | met: 0 overflowing edges with M4 and M6 derated 10% and 8% (3 and 2 edges in `layout_r9` and `layout_r9b`, where nets cross the low banks on M6) | `layout_r10`, b2bdcca |
-| Routing, DRC, LVS | clean | open: DRC and LVS pass; the router rule check fails on one M6 spacing fault at the notch's inner corner left by the ECO's full route (`layout_r10`, whose ECO placed no cell, had none); slew at 2 scan enable pins of one clock gate and its clone, at most 10.1 ps over 320 ps, stays open | sign-off run of `layout_r11`, f4cc140 |
-| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,487 after the tree, 82,340 after global route repair, 82,473 in the final design | `layout_r11` |
-| Coverage | 90% of lines and branches | 98.97% of lines, 98.58% of branches | sign-off run of `layout_r11`, f4cc140 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off run of `layout_r11`, f4cc140 |
+| Setup, slow corner | 1.0 GHz, 30 ps uncertainty | met: +3.0 ps in every mode (`func` and `mbist` at SS; `shift` +3,964 ps) | sign-off run of `layout_r12`, c8586f9 |
+| Hold, both corners | 8 ps uncertainty | met: +2.3 ps at FF, +6.0 ps at SS, +9.7 ps at TT, in every mode | sign-off run of `layout_r12`, c8586f9 |
+| Clock tree (plan) | skew 100 / 50 ps, port registers 50 / 25 ps, macro lead 40 ps fast to 110 ps slow, insertion 600 ps | met: skew 59.4 / 41.0 ps, port registers 24.7 / 8.7 ps, macro lead at least 40.4 ps fast and at most 105.8 ps slow, insertion 431.0 ps; every `ring_clk` item passes | own check on `layout_r12`'s final database, extracted, c8586f9 |
+| Port budgets | 450 / 500 / 400 ps, ring 2 ns | met: sdc and constrained pass; port registers within 24.1 ps of their mean; clock pin slew at TT at most 59.1 ps (at most 60) | sign-off run of `layout_r12`, c8586f9 |
+| SLVT share | at most 28% of cells | 8.13% | own check on `layout_r12`'s final database, c8586f9 |
+| Starting utilization | 54% | 53.95% over the L core (59.45% in the final design) | own check, floorplan and final database of `layout_r12` |
+| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | met: 1.87% VDD, 1.52% VSS at 87.04 mW; 2.33% and 1.89% at 1.25 x (`runs/ir_report_r12.txt`) | sign-off run of `layout_r12`, c8586f9 |
+| Global route | no overflow | met: 0 overflowing edges with M4 and M6 derated 10% and 8% | `layout_r10` to `layout_r12`, b2bdcca |
+| Routing, DRC, LVS | clean | met: no router rule fault, DRC and LVS pass, slew and capacitance pass in every mode | sign-off run of `layout_r12`, c8586f9 |
+| Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,487 after the tree, 82,340 after global route repair, 82,473 in the final design | `layout_r12` |
+| Coverage | 90% of lines and branches | 98.97% of lines, 98.58% of branches | sign-off run of `layout_r12`, c8586f9 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off run of `layout_r12`, c8586f9 |
 
 ## Status
 
-The design is **not signed off**. The newest full sign-off run is of
-`layout_r11`'s final database, made by the scripts of commit f4cc140
-from an empty build folder (`runs/layout_r11.rst`, sections 1 and 6, and
-`runs/signoff.csv`), with `signoff/pending` at the four open items:
+The design is **signed off** at commit c8586f9: the full sign-off run of
+`layout_r12`'s final database, made by that commit's scripts, gave
 
-    SIGNOFF OPEN sussexite_agg (not signed off): 25 passed; open: routing, clocks, electrical
+    SIGNOFF PASS sussexite_agg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The first run on this database, with `layout_r10`'s pending list, gave
-SIGNOFF FAIL on slack only because that list's slack row had nothing
-left to cover: setup (+3.0 ps) and hold (+2.3 ps) pass in every mode and
-corner. Function, bench, coverage, mutants, equivalence,
-crossings, gate-level simulation, constraints, placement, grid, macros,
-power, IR, DRC and LVS pass. Open, each in `signoff/pending` with its
-figure and cause:
+and the project's own checks pass on the same database (utilization,
+SLVT share, the clock tree plan, release interval, scan shift through
+every chain, the four-state reset and the memory BIST on the final
+netlist), each bad case failing for its reason (`runs/layout_r12.rst`,
+section 5, and `runs/signoff.csv`). `signoff/pending` is empty.
 
-* routing: one M6 spacing fault at the notch's inner corner, which the
-  ECO's full detailed route left and an incremental route of the net did
-  not mend;
-* clocks: clock pin slew at TT of one register, 60.097 ps (at most 60);
-* electrical: slew at the test enable pins of the multiply array's carry
-  save clock gate and its clone, 330.1 and 326.0 ps (at most 320);
-* own clock tree check: the fast clock lead of pair 2's high bank,
-  38.0 ps (at least 40); every other clock tree item passes.
-
-Against `layout_r10` the routed ECO closed hold (-42.0 ps on 28 scan
-links), the clock skew (88.3 ps fast) and all but one clock pin slew
-(13 pins up to 150.7 ps). It did so by routing the whole design again
-from its guides after the ECO's edits, since the incremental ECO route
-did not converge on this design (`runs/layout_r11.rst`, sections 3 to 5).
+`layout_r12` is `layout_r11`'s database (rebuilt from an empty build folder,
+with the routed ECO rounds, `runs/layout_r11.rst`) and a patch stage
+after the ECO that closed its last four items without routing the design
+again: a faster flavour for one clock leaf (clock pin slew), a buffer for
+the far scan enable loads of the carry save clock gates (data slew), one
+macro chain stage less (pair 2's high bank fast lead), and the notch net
+routed again off the wall (router fault). The patch routes only the nets
+that its edits unrouted, with every other routed net held fixed; a DEF
+comparison shows that no other net or cell changed. Setup (+3.0 ps) and
+hold (+2.3 ps) are those of `layout_r11`.
 
 Release 1.0 is made from commit 8fa065f (`runs/release_1_0.rst`) and is
-not signed off; it stands on `layout_r10`'s database, not on this one.
+not signed off; it stands on `layout_r10`'s database.
 
-The hand-off timing models still cannot reproduce the block's port
-timing (a limit of the model writer, `runs/checks_r5.rst`), so the top
-level times the block flat from its netlist and SPEF
-(`doc/integration.rst`).
+The hand-off timing models carry the block's derates on their input check
+arcs, and a second model per corner holds the earliest clock-to-output
+arcs for min analysis (`doc/integration.rst`). On copies of `layout_r11`'s
+views every port check passed within 10 ps.
 
 RTL freeze is declared at commit f6cab22 (interface specification, section
 12). The outline is a die of 307.584 x 192.240 um with the northeast
