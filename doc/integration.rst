@@ -27,11 +27,11 @@ timing and IR figure that passes through a macro is an estimate.
 The views are written by ``make views`` and ``make final`` into the flow's
 build folder and are listed below. ``make check_views`` reads them as the
 top level would (``scripts/views.mk``). The views handed off now are
-those of run ``layout_r11``'s final database; the checks on them are in
-``runs/layout_r11.rst``, section 7 (the abstract passes, the netlist and
-SPEF reproduce the flow's timing exactly, the timing models miss the
-block's port timing as in ``runs/checks_r5.rst``), and those of
-``layout_r2``'s views in ``runs/views_r2.rst``.
+those of run ``layout_r12``'s final database, the signed-off design, and
+every check on them passes (``runs/layout_r12.rst``, section 6): the
+abstract, the timing models within 10 ps of the block's own port timing
+at both corners, and the netlist and SPEF, which reproduce the flow's
+timing exactly.
 
 =========================== ==================================== ======================================
 View                        File                                 Made by

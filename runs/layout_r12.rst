@@ -203,3 +203,31 @@ through global route repair, and every stage figure equalled
 stopped after a few minutes, since the patch stage's rounds and the
 sign-off runs needed the memory; the detailed route, the ECO and the patch
 were not rebuilt.
+
+6. Views and their checks
+=========================
+
+``make views`` wrote the abstract and the timing models of the final
+database, each corner in a session of its own, now with the block's
+derates on the input check arcs and a second model per corner for min
+analysis. ``make -k check_views_lef check_views_liberty_slow
+check_views_liberty_fast check_views_netlist`` passed every item:
+
+.. code-block:: text
+
+   slow: PASS input setup   worst difference 5.2 ps (model less block) at in_data[248], 0 of 346 ports over 10 ps
+         PASS input hold    worst difference 5.0 ps at ring_in_data[29]
+         PASS output setup  worst difference -7.3 ps at out_bitmap[16]
+         PASS output hold   worst difference 7.5 ps at scan_out[5]
+   fast: PASS input setup   worst difference 2.0 ps at in_data[246]
+         PASS input hold    worst difference 1.4 ps at ring_in_data[28]
+         PASS output setup  worst difference -3.5 ps at out_bitmap[33]
+         PASS output hold   worst difference 3.9 ps at out_data[35]
+   check_views_netlist: every check passed (setup 3.0 ps, hold 6.0 / 2.3 ps, 0.0 ps apart)
+
+The abstract passes too (735 pins on the outline, the notch free on every
+layer). Against ``layout_r11``'s views, the input check arcs now carry the
+block's 5% derates, which the model writer sets aside, and the early
+model's clock-to-output arcs follow each output's earliest path; before,
+input setup differed by up to 39.5 ps and output hold by up to 273.4 ps.
+The remaining output differences (up to 7.5 ps) were not traced.

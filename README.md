@@ -68,13 +68,22 @@ that its edits unrouted, with every other routed net held fixed; a DEF
 comparison shows that no other net or cell changed. Setup (+3.0 ps) and
 hold (+2.3 ps) are those of `layout_r11`.
 
-Release 1.0 is made from commit 8fa065f (`runs/release_1_0.rst`) and is
-not signed off; it stands on `layout_r10`'s database.
+Release 1.1 is made from commit ad05991, whose flow scripts are those of
+c8586f9, and is signed off: its release run gave `SIGNOFF PASS
+sussexite_agg: 29 passed` (`runs/release_1_1.rst`). It rests on the build
+folder of `layout_r11` and `layout_r12`; a rebuild of that commit from an
+empty build folder was stopped after global route repair, where every
+figure equalled `layout_r11`'s. Release 1.0 (commit 8fa065f,
+`runs/release_1_0.rst`) stays not signed off.
+
+The hand-off views of `layout_r12` pass every check (`runs/layout_r12.rst`,
+section 6): the abstract, the timing models within 10 ps of the block's
+own port timing at both corners, and the netlist and SPEF, which
+reproduce the flow's timing exactly.
 
 The hand-off timing models carry the block's derates on their input check
 arcs, and a second model per corner holds the earliest clock-to-output
-arcs for min analysis (`doc/integration.rst`). On copies of `layout_r11`'s
-views every port check passed within 10 ps.
+arcs for min analysis (`doc/integration.rst`).
 
 RTL freeze is declared at commit f6cab22 (interface specification, section
 12). The outline is a die of 307.584 x 192.240 um with the northeast
