@@ -123,8 +123,9 @@ on an otherwise idle machine; one of commit 268395d passed in 63 min 40 s
 at low priority beside a 14-thread detailed route, one of commit
 90bd0b6 in 22 min 50 s on an idle machine, one of commit e87ff7e in
 14 min 57 s at low priority beside the synthesis and placement of
-`layout_r11`, and one of commit 0f4d9ba in 15 min 45 s on an otherwise
-idle machine.
+`layout_r11`, one of commit 0f4d9ba in 15 min 45 s on an otherwise
+idle machine, and one of commit aef4e31 (release 1.1's records) in
+13 min 35 s on an otherwise idle machine.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
