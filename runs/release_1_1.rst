@@ -42,8 +42,19 @@ equal to the run's figures (19 of 19 items). The project's own checks and
 their bad cases ran on the same database with ``make own_checks`` and
 ``make own_checks_bad_cases`` (``runs/layout_r12.rst``, section 5), and the
 hand-off views with ``make views`` and their checks (section 6); all pass.
-``make signoff``, which chains these, was not run as one command for this
-release.
+``make signoff``, which chains the flow's stages, the sign-off run, the own
+checks and their bad cases, then ran as one command on commit b2e9d30
+(records only after ad05991), with every stage up to date by its content
+stamp:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS="--record -j 12" CHECK_THREADS=2 \
+     CHECK_SPEF_SLOW=build/flow/6_final.spef CHECK_SPEF_FAST=build/flow/6_final.spef
+   SIGNOFF PASS sussexite_agg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks on 6_final: all seven PASS
+   own checks: every bad case failed for its reason
+   (exit 0, 1,630 s)
 
 2. Figures
 ==========
