@@ -29,8 +29,8 @@ build folder and are listed below. ``make check_views`` reads them as the
 top level would (``scripts/views.mk``). The views handed off now are
 those of run ``layout_r12``'s final database, the signed-off design, and
 every check on them passes (``runs/layout_r12.rst``, section 6): the
-abstract, the timing models within 10 ps of the block's own port timing
-at both corners, and the netlist and SPEF, which reproduce the flow's
+abstract, the timing models within 2.0 ps of the block's own port timing
+at both corners (10 ps allowed), and the netlist and SPEF, which reproduce the flow's
 timing exactly.
 
 =========================== ==================================== ======================================
@@ -49,8 +49,25 @@ Constraints                 ``constraints/func.sdc``,            hand-written, o
 =========================== ==================================== ======================================
 
 Each timing model is written in a session with one corner loaded, with
-propagated clocks, the functional constraints and no driver on the inputs.
-The models therefore cover the functional mode only, and the top level
+propagated clocks and the functional constraints less their driving cell
+and output load, which the top level gives the pins itself. The arcs have
+no input slew axis, so every input is given the slew that the constraints'
+BUFx4 gives it (``6_final_CORNER_input_slews.txt``, written by a first
+session). The clock pins' slews in the table below are therefore part of
+the models. A top level whose clock pins see other slews must allow for
+it or write its own models.
+
+The following table lists the clock pins' slews of ``layout_r12``'s views
+(late rise and fall, in ps).
+
+============ ============= =============
+Clock pin    Slow corner   Fast corner
+============ ============= =============
+``clk``       19.1 / 19.1   9.7 / 9.3
+``ring_clk``  29.7 / 27.4   14.6 / 13.7
+============ ============= =============
+
+The models cover the functional mode only, and the top level
 times ``shift`` and ``mbist`` on the netlist and parasitics. One set of
 extraction rules serves both corners, so the one SPEF file is read for each
 corner (``read_spef -corner``).

@@ -136,8 +136,10 @@ views: final
 	$(RUN_STAGE) $(FLOW_BUILD)/views.hash $(FLOW_BUILD)/6_final_fast.lib \
 	  $(FLOW_BUILD)/final.hash flow/views.tcl constraints/common.sdc constraints/func.sdc -- \
 	  bash -c 'for corner in slow fast; do \
-	    FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEW_CORNER=$$corner openroad -exit -no_init flow/views.tcl \
-	      > $(FLOW_BUILD)/views_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
+	    for step in slews model; do \
+	      FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEW_CORNER=$$corner FLOW_VIEW_STEP=$$step openroad -exit -no_init flow/views.tcl \
+	        > $(FLOW_BUILD)/views_$${corner}_$$step.log 2>&1 || { tail -20 $(FLOW_BUILD)/views_$${corner}_$$step.log; exit 1; }; \
+	    done; \
 	  done'
 
 # ----------------------------------------------------------------------------

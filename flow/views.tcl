@@ -26,15 +26,64 @@ suppress_message STA 1212
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 
+# ----------------------------------------------------------------------------
+# Input slews
+# ----------------------------------------------------------------------------
+# A first session (FLOW_VIEW_STEP=slews) records the slew that the
+# constraints' driving cell gives each input, the clock ports included.
+set slew_file $build_dir/6_final_${corner}_input_slews.txt
+if {[info exists ::env(FLOW_VIEW_STEP)] && $::env(FLOW_VIEW_STEP) eq "slews"} {
+  read_sdc $project_dir/constraints/func.sdc
+  read_spef $build_dir/6_final.spef
+  report_worst_slack -max
+  set handle [open $slew_file w]
+  foreach port [all_inputs] {
+    puts -nonewline $handle [get_full_name $port]
+    foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      puts -nonewline $handle [format " %.3f" [get_property $port $property]]
+    }
+    puts $handle ""
+  }
+  close $handle
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Constraints for the model
+# ----------------------------------------------------------------------------
 # write_timing_model counts a port's driving cell into every arc from that
 # port, the clock port's included, and the top level adds its own driver
-# again. set_drive cannot take a driving cell off, so set_driving_cell is
-# skipped while the functional constraints are read.
+# again. It also takes each output's arrival at the block's set_load and
+# then adds the load that the top gives the pin, so the load counts twice.
+# Both commands are skipped while the functional constraints are read, as
+# set_drive cannot take a driving cell off. The arcs have no input slew
+# axis, so each input is given the driving cell's slew from the first
+# session, without its delay; at 0 ps the clock trunk's first stage ran
+# 5 ps fast.
 rename set_driving_cell views_set_driving_cell
+rename set_load views_set_load
 proc set_driving_cell {args} {}
+proc set_load {args} {}
 read_sdc $project_dir/constraints/func.sdc
 rename set_driving_cell {}
+rename set_load {}
 rename views_set_driving_cell set_driving_cell
+rename views_set_load set_load
+
+set handle [open $slew_file]
+set slew_ports 0
+while {[gets $handle line] >= 0} {
+  lassign $line port max_rise max_fall min_rise min_fall
+  set_input_transition -max -rise $max_rise [get_ports $port]
+  set_input_transition -max -fall $max_fall [get_ports $port]
+  set_input_transition -min -rise $min_rise [get_ports $port]
+  set_input_transition -min -fall $min_fall [get_ports $port]
+  incr slew_ports
+}
+close $handle
+if {$slew_ports != [llength [all_inputs]]} {
+  error "views: $slew_file holds $slew_ports inputs, the block has [llength [all_inputs]]"
+}
 
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
@@ -86,7 +135,6 @@ proc port_timing {} {
 # Port timing with and without derates
 set derated [port_timing]
 unset_timing_derate
-set_load 0 [all_outputs]
 set underated [port_timing]
 
 # Both models from the writer's

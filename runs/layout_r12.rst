@@ -230,4 +230,52 @@ layer). Against ``layout_r11``'s views, the input check arcs now carry the
 block's 5% derates, which the model writer sets aside, and the early
 model's clock-to-output arcs follow each output's earliest path; before,
 input setup differed by up to 39.5 ps and output hold by up to 273.4 ps.
-The remaining output differences (up to 7.5 ps) were not traced.
+The remaining output differences (up to 7.5 ps) were then traced at the
+slow corner, by timing the block's path and the model's arc to each
+output from the clock pin with the derates removed. The following table
+splits the model's later arrival at each port into
+its parts, each derated as the path is (5% late, 5% early).
+
+=============================== ==================== ====================
+Model's arrival less block's    out_bitmap[16] setup scan_out[5] hold
+=============================== ==================== ====================
+Output load counted twice       +13.0 ps             +11.0 ps
+Clock pin at 0 ps slew          -5.6 ps              -4.5 ps
+Clock port driver               -0.1 ps              +1.1 ps
+Sum                             +7.3 ps              +7.5 ps
+Check's figure                  -7.3 ps              +7.5 ps
+=============================== ==================== ====================
+
+The writer takes each output's arrival at the block's 4 fF ``set_load`` as
+if it were at the pin's own capacitance, and the top level's load is then
+added again through the output buffer's table. The ``set_load 0`` that
+the views stage gave the outputs after reading the SPEF changed neither
+the arrival (720.042 ps) nor the load (4.182 fF). With ``set_driving_cell``
+skipped, the clock pin was timed at 0 ps slew, and the clock trunk's
+first stage ran 5.3 ps faster than in the block (26.997 ps against
+32.287 ps), which the load-indexed arcs cannot recover at the top. The
+views stage now skips ``set_load`` as it does ``set_driving_cell``, and
+gives each input the slew of the constraints' BUFx4 from a first session
+per corner (``clk`` 19.1 ps at slow, 9.7 ps at fast). Rewritten on the same
+database with the changed views stage, the models agree to within
+2.0 ps:
+
+.. code-block:: text
+
+   slow: PASS input setup   worst difference 2.0 ps (model less block) at scan_in[7], 0 of 346 ports over 10 ps
+         PASS input hold    worst difference 1.4 ps at in_data[51]
+         PASS output setup  worst difference 1.5 ps at out_bitmap[14]
+         PASS output hold   worst difference 1.9 ps at ring_out_valid
+   fast: PASS input setup   worst difference 1.2 ps at scan_in[7]
+         PASS input hold    worst difference 1.0 ps at in_data[51]
+         PASS output setup  worst difference 1.6 ps at out_bitmap[14]
+         PASS output hold   worst difference 1.0 ps at ring_out_data[14]
+   check_views_lef, check_views_netlist: every check passed (as above)
+   views_bad_cases: every bad case failed for its reason
+
+What remains is within the model format: one capacitance for the clock
+pin, and arcs that do not follow the top level's own clock slew. The
+fast corner's differences were not split into their parts, only measured
+after the change. The views stage's new guard, which stops when the slew
+file does not hold every input, was seen to stop on a file with one line
+removed (349 of 350 inputs).

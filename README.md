@@ -77,8 +77,8 @@ figure equalled `layout_r11`'s. Release 1.0 (commit 8fa065f,
 `runs/release_1_0.rst`) stays not signed off.
 
 The hand-off views of `layout_r12` pass every check (`runs/layout_r12.rst`,
-section 6): the abstract, the timing models within 10 ps of the block's
-own port timing at both corners, and the netlist and SPEF, which
+section 6): the abstract, the timing models within 2.0 ps of the block's
+own port timing at both corners (10 ps allowed), and the netlist and SPEF, which
 reproduce the flow's timing exactly.
 
 The hand-off timing models carry the block's derates on their input check
