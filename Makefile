@@ -32,11 +32,12 @@ early: place
 # ----------------------------------------------------------------------------
 # Full sign-off: synthesis to GDS, ECOs included, then every check
 # ----------------------------------------------------------------------------
-# The sign-off run and the project's own checks both run, and the target
-# fails if either fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The sign-off run, the project's own checks and their bad cases all run,
+# and the target fails if any fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 signoff: final views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) own_checks own_checks_bad_cases || status=1; \
+	$(MAKE) -k own_checks own_checks_bad_cases || status=1; \
 	exit $$status
 
 include flow/flow.mk

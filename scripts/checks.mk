@@ -7,7 +7,8 @@
 # gives the netlist checks a netlist of their own. flow.mk uses NETLIST for
 # the synthesized netlist, so only a value given on the command line is
 # taken here. CHECK_SPEF_SLOW and CHECK_SPEF_FAST give the clock tree check
-# extracted parasitics.
+# extracted parasitics, by default the final extraction on the final
+# database. Another database without them gets estimated parasitics.
 
 FLOW_BUILD      ?= $(CURDIR)/build/flow
 CHECKS_BUILD    ?= $(CURDIR)/build/own_checks
@@ -18,6 +19,10 @@ FLOORPLAN_ODB    = $(FLOW_BUILD)/2_1_floorplan.odb
 SCAN_CHAINS      = $(FLOW_BUILD)/scan_chains.tsv
 BAD_CASES        = $(CHECKS_BUILD)/bad
 CHECK_OPENROAD   = openroad -exit -no_init -threads $(CHECK_THREADS)
+ifeq ($(CHECK_DATABASE),6_final)
+CHECK_SPEF_SLOW ?= $(FLOW_BUILD)/6_final.spef
+CHECK_SPEF_FAST ?= $(FLOW_BUILD)/6_final.spef
+endif
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 

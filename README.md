@@ -166,7 +166,8 @@ violation), and `eco_route_patch` routes the nets that these edits
 unrouted in a scratch session in which every other routed net is held as
 fixed special wiring, then reads them back (`flow/held_route.tcl`). OpenROAD reads a stage's script as it runs
 it, so a script in `flow/` must not be edited while a stage uses it. The clock tree
-check reads the clock balance's database with its global route SPEF
+check reads the final database with the final SPEF by default, and the
+clock balance's database with its global route SPEF
 (`make check_clock_tree CHECK_DATABASE=5_1_clock
 CHECK_SPEF_SLOW=build/flow/5_1_clock_slow.spef
 CHECK_SPEF_FAST=build/flow/5_1_clock_fast.spef`).
