@@ -83,6 +83,7 @@ layout_r12, held route 1   patch     --         --          --         0        
 layout_r12, first patch    sign-off  +3.0 ps    0           +2.3 ps    0          4     13,002 um2   ``layout_r12.rst``
 layout_r12, patch          patch     +3.0 ps    0           +2.3 ps    0          0     12,996 um2   ``layout_r12.rst``
 layout_r12, sign-off       sign-off  +3.0 ps    0           +2.3 ps    0          0     13,002 um2   ``layout_r12.rst``
+layout_r12, rebuilt        sign-off  +3.0 ps    0           +2.3 ps    0          0     13,002 um2   ``release_1_2.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 The first placement ran with ``test_mode`` free in the flow, so its repair

@@ -21,7 +21,9 @@ and the pins by group.
 
 The table lists each target of the specification with the measured result
 and the run and commit that gave it. The sign-off run is of `layout_r12`'s
-final database, made by the scripts of commit c8586f9. All timing rests on
+final database, made by the scripts of commit c8586f9. Release 1.2's
+rebuild from an empty build folder and its release run at commit 393f04d
+gave the same figures (`runs/release_1_2.rst`). All timing rests on
 the macros' typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run, commit |
@@ -46,7 +48,21 @@ the macros' typical-only views and is an estimate.
 
 ## Status
 
-The design is **signed off** at commit c8586f9: the full sign-off run of
+The design is **signed off** at commit 393f04d (release 1.2,
+`runs/release_1_2.rst`). `make signoff` on a fresh clone with an empty
+build folder rebuilt `layout_r12` exactly in 4 h 32 min (its DEF and
+netlist equal the earlier build's byte for byte), and on 393f04d
+`make signoff` passed with every own check and bad case, and the release
+run gave
+
+    SIGNOFF PASS sussexite_agg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of the table above. That rebuild's first `make signoff`,
+on bfe722e, failed the own clock tree check, because the check timed the
+final clock tree with estimated parasitics by default. Commit 393f04d
+gives it the final SPEF by default.
+
+The design was first signed off at commit c8586f9: the full sign-off run of
 `layout_r12`'s final database, made by that commit's scripts, gave
 
     SIGNOFF PASS sussexite_agg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -68,18 +84,14 @@ that its edits unrouted, with every other routed net held fixed; a DEF
 comparison shows that no other net or cell changed. Setup (+3.0 ps) and
 hold (+2.3 ps) are those of `layout_r11`.
 
-Release 1.1 is made from commit ad05991, whose flow scripts are those of
-c8586f9, and is signed off: its release run gave `SIGNOFF PASS
-sussexite_agg: 29 passed` (`runs/release_1_1.rst`). It rests on the build
-folder of `layout_r11` and `layout_r12`; a rebuild of that commit from an
-empty build folder was stopped after global route repair, where every
-figure equalled `layout_r11`'s. Release 1.0 (commit 8fa065f,
-`runs/release_1_0.rst`) stays not signed off.
+Release 1.1 (commit ad05991, `runs/release_1_1.rst`) is signed off too,
+on the build folder of `layout_r11` and `layout_r12`, which was not empty.
+Release 1.0 (commit 8fa065f, `runs/release_1_0.rst`) stays not signed off.
 
 The hand-off views of `layout_r12` pass every check (`runs/layout_r12.rst`,
 section 6): the abstract, the timing models within 2.0 ps of the block's
-own port timing at both corners (10 ps allowed), and the netlist and SPEF, which
-reproduce the flow's timing exactly.
+own port timing at both corners (10 ps allowed), and the netlist and
+SPEF, which reproduce the flow's timing exactly.
 
 The hand-off timing models carry the block's derates on their input check
 arcs, and a second model per corner holds the earliest clock-to-output
@@ -124,8 +136,10 @@ at low priority beside a 14-thread detailed route, one of commit
 90bd0b6 in 22 min 50 s on an idle machine, one of commit e87ff7e in
 14 min 57 s at low priority beside the synthesis and placement of
 `layout_r11`, one of commit 0f4d9ba in 15 min 45 s on an otherwise
-idle machine, and one of commit aef4e31 (release 1.1's records) in
-13 min 35 s on an otherwise idle machine.
+idle machine, one of commit aef4e31 (release 1.1's records) in
+13 min 35 s on an otherwise idle machine, and one of commit b79d05e in
+12 min 8 s at low priority beside the patch stage and final of release
+1.2's rebuild.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
