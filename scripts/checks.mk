@@ -9,6 +9,9 @@
 # taken here. CHECK_SPEF_SLOW and CHECK_SPEF_FAST give the clock tree check
 # extracted parasitics, by default the final extraction on the final
 # database. Another database without them gets estimated parasitics.
+# SUPPLY_DB is the database whose M1 to M7 supply wiring is held to
+# SUPPLY_START, so that an ECO's final database can be checked against
+# the same start.
 
 FLOW_BUILD      ?= $(CURDIR)/build/flow
 CHECKS_BUILD    ?= $(CURDIR)/build/own_checks
@@ -25,6 +28,8 @@ CHECK_SPEF_FAST ?= $(FLOW_BUILD)/6_final.spef
 endif
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
+SUPPLY_START    ?= $(FLOW_BUILD)/2_floorplan.odb
+SUPPLY_DB       ?= $(CHECK_ODB)
 
 ifeq ($(origin NETLIST),command line)
 CHECK_NETLIST   := $(NETLIST)
@@ -36,14 +41,14 @@ endif
 # and keeps its exit status.
 show_check = $(2) > $(1) 2>&1; status=$$?; grep -vE '^(\[|OpenROAD |Features |This program |Components )' $(1); exit $$status
 
-OWN_CHECKS = check_utilization check_slvt_share check_clock_tree check_release_interval \
-             check_scan_shift check_four_state check_bist_netlist
+OWN_CHECKS = check_utilization check_slvt_share check_clock_tree check_supply_wires \
+             check_release_interval check_scan_shift check_four_state check_bist_netlist
 
 export CHECK_THREADS
 
 .PHONY: own_checks own_checks_bad_cases $(OWN_CHECKS) checks_bad_cases \
         utilization_bad_case slvt_share_bad_case clock_tree_bad_case release_interval_bad_case \
-        eco_swap_apply_bad_case
+        eco_swap_apply_bad_case supply_wires_bad_case ir_rows_bad_case
 
 # ----------------------------------------------------------------------------
 # All checks
@@ -60,8 +65,8 @@ own_checks:
 	echo "own checks on $(CHECK_DATABASE):"; cat $(CHECKS_BUILD)/summary.txt; exit $$status
 
 own_checks_bad_cases: utilization_bad_case slvt_share_bad_case clock_tree_bad_case \
-                      release_interval_bad_case checks_bad_cases eco_swap_apply_bad_case \
-                      held_route_bad_case
+                      supply_wires_bad_case release_interval_bad_case checks_bad_cases \
+                      eco_swap_apply_bad_case held_route_bad_case ir_rows_bad_case
 	@echo "own checks: every bad case failed for its reason"
 
 # ----------------------------------------------------------------------------
@@ -97,12 +102,17 @@ check_clock_tree:
 	@CHECK_DB=$(CHECK_ODB) CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) \
 	  $(call show_check,$(CHECKS_BUILD)/clock_tree.log,$(CHECK_OPENROAD) scripts/check_clock_tree.tcl)
 
+check_supply_wires:
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_DB=$(SUPPLY_DB) CHECK_START=$(SUPPLY_START) \
+	  $(call show_check,$(CHECKS_BUILD)/supply_wires.log,$(CHECK_OPENROAD) scripts/check_supply_wires.tcl)
+
 # ----------------------------------------------------------------------------
 # Checks on the RTL
 # ----------------------------------------------------------------------------
 check_release_interval:
 	@mkdir -p $(CHECKS_BUILD)
-	@$(call show_check,$(CHECKS_BUILD)/release_interval.log,scripts/check_release_interval.sh)
+	@$(call show_check,$(CHECKS_BUILD)/release_interval.log,scripts/check_release_interval.sh $(RELEASE_INTERVAL_ARGS))
 
 # ----------------------------------------------------------------------------
 # Checks on the netlist
@@ -167,6 +177,60 @@ clock_tree_bad_case: $(BAD_CASES)/layouts.ok
 	! CHECK_DB=$(BAD_CASES)/missing.odb $(CHECK_OPENROAD) \
 	  scripts/check_clock_tree.tcl > $(BAD_CASES)/clock_tree_missing.log 2>&1
 	grep -q '^FAIL clock tree: no layout' $(BAD_CASES)/clock_tree_missing.log
+
+# ----------------------------------------------------------------------------
+# Bad cases of the supply wire check
+# ----------------------------------------------------------------------------
+# A copy of the start with its westmost VDD M7 strap one track east must
+# fail as one moved box, and a missing start or database, or a database
+# cut short, must fail.
+SUPPLY_CASES = $(BAD_CASES)/supply_wires
+
+supply_wires_bad_case:
+	@test -f $(SUPPLY_START) || { echo "FAIL no database $(SUPPLY_START) for the supply wire cases"; exit 1; }
+	@rm -rf $(SUPPLY_CASES) && mkdir -p $(SUPPLY_CASES)
+	CASES_DB=$(SUPPLY_START) CASES_NET=VDD CASES_LAYER=M7 CASES_OUT=$(SUPPLY_CASES)/moved_strap.odb \
+	  openroad -exit -no_init scripts/move_supply_strap.tcl > $(SUPPLY_CASES)/moved_strap_write.log 2>&1
+	! CHECK_DB=$(SUPPLY_CASES)/moved_strap.odb CHECK_START=$(SUPPLY_START) $(CHECK_OPENROAD) \
+	  scripts/check_supply_wires.tcl > $(SUPPLY_CASES)/moved_strap.log 2>&1
+	grep -q '^FAIL supply wiring M7: 1 moved, 0 missing, 0 extra$$' $(SUPPLY_CASES)/moved_strap.log
+	grep -q '^FAIL supply wiring: 1 of [0-9]* VDD and VSS boxes on M1 to M7 differ' $(SUPPLY_CASES)/moved_strap.log
+	! CHECK_DB=$(SUPPLY_CASES)/missing.odb CHECK_START=$(SUPPLY_START) $(CHECK_OPENROAD) \
+	  scripts/check_supply_wires.tcl > $(SUPPLY_CASES)/missing_database.log 2>&1
+	grep -q '^FAIL supply wiring: no layout ' $(SUPPLY_CASES)/missing_database.log
+	! CHECK_DB=$(SUPPLY_START) CHECK_START=$(SUPPLY_CASES)/missing.odb $(CHECK_OPENROAD) \
+	  scripts/check_supply_wires.tcl > $(SUPPLY_CASES)/missing_start.log 2>&1
+	grep -q '^FAIL supply wiring: no start database ' $(SUPPLY_CASES)/missing_start.log
+	head -c 1000000 $(SUPPLY_START) > $(SUPPLY_CASES)/cut_short.odb
+	! CHECK_DB=$(SUPPLY_CASES)/cut_short.odb CHECK_START=$(SUPPLY_START) $(CHECK_OPENROAD) \
+	  scripts/check_supply_wires.tcl > $(SUPPLY_CASES)/cut_short_database.log 2>&1
+	grep -q '^FAIL supply wiring: layout .* does not read' $(SUPPLY_CASES)/cut_short_database.log
+
+# ----------------------------------------------------------------------------
+# IR report with every row
+# ----------------------------------------------------------------------------
+IR_CASES  = $(BAD_CASES)/ir_rows
+
+# The small case's row table must match tests/cases/ir_report/rows.txt.
+# Its copies lose the register file's VSS point, or end their VDD file
+# after row 1 as a cut-short run would, and must fail without a table.
+ir_rows_bad_case:
+	@rm -rf $(IR_CASES) && mkdir -p $(IR_CASES)/good $(IR_CASES)/no_macro_point $(IR_CASES)/cut_short
+	$(IR_REPORT) --ir tests/cases/ir_report --def tests/cases/ir_report/layout.def \
+	  --rows-out $(IR_CASES)/good/rows.txt > $(IR_CASES)/good/report.txt
+	sed -n '/^Row /,$$p' $(IR_CASES)/good/rows.txt | cmp - tests/cases/ir_report/rows.txt
+	cp tests/cases/ir_report/*.log tests/cases/ir_report/VDD.voltage.csv $(IR_CASES)/no_macro_point
+	grep -v '^u_file,' tests/cases/ir_report/VSS.voltage.csv > $(IR_CASES)/no_macro_point/VSS.voltage.csv
+	! $(IR_REPORT) --ir $(IR_CASES)/no_macro_point --def tests/cases/ir_report/layout.def \
+	  --rows-out $(IR_CASES)/no_macro_point/rows.txt > $(IR_CASES)/no_macro_point.log 2>&1
+	grep -q '^FAIL IR report: 1 macros or rows have no point: u_file$$' $(IR_CASES)/no_macro_point.log
+	test ! -e $(IR_CASES)/no_macro_point/rows.txt
+	cp tests/cases/ir_report/*.log tests/cases/ir_report/VSS.voltage.csv $(IR_CASES)/cut_short
+	head -n 4 tests/cases/ir_report/VDD.voltage.csv > $(IR_CASES)/cut_short/VDD.voltage.csv
+	! $(IR_REPORT) --ir $(IR_CASES)/cut_short --def tests/cases/ir_report/layout.def \
+	  --rows-out $(IR_CASES)/cut_short/rows.txt > $(IR_CASES)/cut_short.log 2>&1
+	grep -q '^FAIL IR report: 2 macros or rows have no point: ROW_2 ROW_3$$' $(IR_CASES)/cut_short.log
+	test ! -e $(IR_CASES)/cut_short/rows.txt
 
 # ----------------------------------------------------------------------------
 # Bad cases of the ECO's flavour swaps

@@ -42,13 +42,16 @@ ir_report:
 	sed -n '/^FAIL/p; /^Worst of each rail/,$$p' $(VIEWS_BUILD)/ir_report.txt; \
 	echo "full report in $(VIEWS_BUILD)/ir_report.txt"; exit $$status
 
-# The committed excerpt lists every macro and the ten worst rows of each
-# rail. Run layout_r2's is made with VIEWS_RUN=layout_r2
-# IR_EXCERPT=runs/ir_report_r2.txt.
+# The committed summary lists every macro and the ten worst rows of each
+# rail, and the second file every row. Run layout_r12's are made with
+# VIEWS_RUN=layout_r12 IR_EXCERPT=runs/ir_report_r12.txt
+# IR_ROWS=runs/ir_rows_r12.txt.
+IR_ROWS ?= runs/ir_rows_$(VIEWS_RUN).txt
+
 ir_report_excerpt:
 	@test -n "$(VIEWS_RUN)" || { echo "FAIL ir_report_excerpt: name the run with VIEWS_RUN"; exit 1; }
 	$(IR_REPORT) --ir $(VIEWS_SIGNOFF)/ir --def $(FLOW_BUILD)/6_final.def --run "$(VIEWS_RUN)" \
-	  --worst-rows 10 --out $(IR_EXCERPT) > /dev/null
+	  --worst-rows 10 --out $(IR_EXCERPT) --rows-out $(IR_ROWS) > /dev/null
 
 # ----------------------------------------------------------------------------
 # Abstract

@@ -86,3 +86,13 @@ workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 macro_mw = { fakeram7_64x256 = 1.2, fakeregfile_64x64 = 0.001 }
+
+# Power grid since the floorplan
+# M8 and M9 and the V7 and V8 cuts hold only supply, so they are compared
+# whole. The M1 to M7 supply wiring shares its layers with signal wiring
+# and is held by the supply wire check instead.
+[frozen]
+start  = "$flow/2_floorplan.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "the grid and the block's outline, ports and pins are set at the floorplan and no later stage may change them"
