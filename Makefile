@@ -44,3 +44,4 @@ include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco1.mk

@@ -1,0 +1,120 @@
+# ============================================================================
+# sussexite_agg_eco1.toml : sign-off configuration of ECO 1
+# ============================================================================
+# ECO 1 holds TIMEOUT and GRACE to 1 to 32,767 in the core, on release 1.2's
+# final database. Its limits are the block's.
+include = ["signoff/sussexite_agg.limits.toml", "signoff/sussexite_agg.power.toml"]
+name = "sussexite_agg_eco1"
+design = "build/eco1/src/design.json"
+patience = 3
+
+[vars]
+flow = "build/eco1/flow"
+
+# The synthesized netlist of the patched RTL, so that equiv compares the
+# ECO's netlist with the new function
+[files]
+synth = "$flow/results/asap7/sussexite_agg/base/1_2_yosys.v"
+odb   = "$flow/6_final.odb"
+gds   = "$flow/6_final.gds"
+
+# Macros and their behavioural models
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# Clock domain crossings
+# Configuration and BIST start words cross from ring_clk to clk, and the
+# counter and BIST status words from clk to ring_clk, each behind a
+# request and acknowledge handshake.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_ring.config_request", "u_config_core.config_acknowledge",
+          "u_config_core.status_request", "u_config_ring.status_acknowledge"]
+reason = "handshake levels, each held until the other side answers, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_ring.config_word"]
+reason = "held from the request until the acknowledge returns; the core loads it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_core.status_word"]
+reason = "held from the request until the acknowledge returns; the ring loads it on its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func", "mbist"]
+reason = "asserted asynchronously and released through a two-stage reset synchronizer in each domain"
+
+# Scan inserted by the flow
+[[inserted]]
+hold   = { scan_enable = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Workload power
+# The bench's workload run prints the start and end of its steady part, so
+# the configuration at the start and the counter reads at the end are left
+# out. Each bank is analysed at the specification's 4 mW, less the 2.8 mW
+# that its Liberty clock pin draws at 1 GHz. A register file's Liberty
+# power alone (5.4 mW) is above the specification's 1.5 mW, so it gets a
+# token 0.001 mW on top, since the tool refuses zero. The files are still
+# analysed above the specification, which is pessimistic.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+macro_mw = { fakeram7_64x256 = 1.2, fakeregfile_64x64 = 0.001 }
+
+# Release 1.2's final database
+# Only the cells of the new cones, the ties of the two removed registers
+# and the fill around them may differ from it. M8 and M9 and the V7 and V8
+# cuts hold only supply and are compared whole; the M1 to M7 supply wiring
+# is held by the supply wire check.
+[frozen]
+start  = "build/flow/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "ECO 1 changes the TIMEOUT and GRACE cones of the core alone, on release 1.2's placed and routed block"
+
+# Estimate before the edit, from the cone file: 80 cone cells and two
+# ties added, the enable multiplexer of each of the 32 registers (an
+# AND2 and an AOI21) and the two constant registers removed, no cell
+# moved, and about 160 nets routed: the new nets, the leaves that gain a
+# load, and the scan, clock and enable nets of the removed registers.
+[[goal]]
+figure = "cells_added"
+max = 82
+
+[[goal]]
+figure = "cells_removed"
+max = 66
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 160
