@@ -12,7 +12,7 @@ SIGNOFF_OUT   = build/signoff
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: function model-reference place early check_floorplan check_floorplan_bad_case
+ci: function eco1_bench model-reference eco1_model_reference place early check_floorplan check_floorplan_bad_case
 
 # ----------------------------------------------------------------------------
 # Function: design description, bench and mutants on the RTL
@@ -32,12 +32,14 @@ early: place
 # ----------------------------------------------------------------------------
 # Full sign-off: synthesis to GDS, ECOs included, then every check
 # ----------------------------------------------------------------------------
-# The sign-off run, the project's own checks and their bad cases all run,
-# and the target fails if any fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
-signoff: final views
+# The block's sign-off run, its own checks and their bad cases, then ECO 1's
+# sign-off run and own checks all run, and the target fails if any fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv for both.
+signoff: final views eco1
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) -k own_checks own_checks_bad_cases || status=1; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1 || status=1; \
+	$(MAKE) -k eco1_own_checks eco1_clamp_mutants eco1_frozen_rtl_bench eco1_cones_bad_case || status=1; \
 	exit $$status
 
 include flow/flow.mk

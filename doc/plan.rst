@@ -560,3 +560,14 @@ about 2.8 mW plus 1.2 mW. A register file's Liberty power alone is 5.4 mW,
 above the specification's 1.5 mW. Sign-off refuses a zero there, so each
 file gets 0.001 mW on top and is analysed at about 5.4 mW, which is
 pessimistic.
+
+The grid is drawn in full at the floorplan (``2_floorplan.odb``), and no
+later stage may change it. Two checks hold it from that database. M8, M9
+and the cuts V7 and V8 carry only supply, so the sign-off command's
+``[frozen]`` table compares those layers whole, with the ports, pins, pin
+order and outline. M1 to M7 also carry signal wiring, which that layer
+comparison cannot tell from the grid, so the project's own check
+(``make check_supply_wires``) compares every VDD and VSS box of the special
+wiring on M1 to M7 and on the cuts V0 to V6, by layer, rectangle, via and
+shape type. A start before routing also shows that routing, the ECO rounds,
+the patch stage and any later ECO left the grid as it was drawn.

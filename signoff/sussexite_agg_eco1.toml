@@ -5,11 +5,14 @@
 # final database. Its limits are the block's.
 include = ["signoff/sussexite_agg.limits.toml", "signoff/sussexite_agg.power.toml"]
 name = "sussexite_agg_eco1"
-design = "build/eco1/src/design.json"
+design = "$design"
 patience = 3
 
+# The patched copy's design, and the flow's build folder of the ECO. The
+# patched bench on the frozen RTL is run with -D design=... .
 [vars]
-flow = "build/eco1/flow"
+design = "build/eco1/src/design.json"
+flow   = "build/eco1/flow"
 
 # The synthesized netlist of the patched RTL, so that equiv compares the
 # ECO's netlist with the new function
