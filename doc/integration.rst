@@ -266,3 +266,25 @@ directly and must be held inactive during shift. For capture,
 ``scan_enable`` falls to 0 with ``test_mode`` still at 1. No capture mode
 is timed by the block's constraints, so the capture pulse is given at the
 shift period.
+
+9. ECO 1 and later changes
+==========================
+
+Release 1.3 adds ECO 1 to release 1.2's layout. The core takes a
+``TIMEOUT`` or ``GRACE`` of 0 as 1 and one above 32,767 as 32,767, while the
+ring registers read back the value written (interface specification,
+section 8.2). Ports, pins, outline, clock tree and power grid are those
+of release 1.2. The ECO's views are written by ``make eco1`` into
+``build/eco1/flow`` under the same names as the block's.
+
+The clamp holds bit 15 of both copies at 0, so synthesis drops the two
+registers of that bit. In the ECO their loads read a tie cell, and scan
+chain 2 closes over them, so it holds 2,077 flip-flops from release 1.3.
+Its inversion is unchanged, since it loses two. Every other chain is as
+in section 8.
+
+The block holds no spare cells, so ECO 1 adds cells on the base layers
+and is not a metal-only change: 82 cells were added beside their
+registers in sites that fill had held. A later change after the masks
+are made can only rewire the cells that exist, and the block has no
+spare gates for that. A change of function then needs new base layers.

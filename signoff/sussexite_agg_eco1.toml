@@ -100,12 +100,32 @@ start  = "build/flow/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "ECO 1 changes the TIMEOUT and GRACE cones of the core alone, on release 1.2's placed and routed block"
+# The enable multiplexers of the 32 copy registers (an AND2 and an AOI21
+# each), which drive nothing after the edit, and the two bit 15
+# registers, which the clamp holds at 0 and synthesis removed. The last
+# two are also the clock tree's only lost sinks.
+except = [
+  "_090314_", "_090315_", "_090316_", "_090317_", "_090318_", "_090319_",
+  "_090320_", "_090321_", "_090322_", "_090323_", "_090324_", "_090325_",
+  "_090326_", "_090327_", "_090328_", "_090329_", "_090330_", "_090331_",
+  "_090332_", "_090333_", "_090336_", "_090337_", "_090338_", "_090339_",
+  "_090340_", "_090341_", "_090342_", "_090343_", "_090344_", "_090345_",
+  "_090346_", "_090347_", "_090348_", "_090349_", "_090350_", "_090351_",
+  "_090352_", "_090353_", "_090354_", "_090355_", "_090358_", "_090359_",
+  "_090360_", "_090361_", "_090362_", "_090363_", "_090364_", "_090365_",
+  "_090366_", "_090367_", "_090368_", "_090369_", "_090370_", "_090371_",
+  "_090372_", "_090373_", "_090374_", "_090375_", "_090376_", "_090377_",
+  "_120088_", "_120089_", "_120090_", "_120091_",
+  "u_config_core.grace[15]$_DFFE_PP_", "u_config_core.timeout[15]$_DFFE_PP_"
+]
 
-# Estimate before the edit, from the cone file: 80 cone cells and two
-# ties added, the enable multiplexer of each of the 32 registers (an
-# AND2 and an AOI21) and the two constant registers removed, no cell
-# moved, and about 160 nets routed: the new nets, the leaves that gain a
-# load, and the scan, clock and enable nets of the removed registers.
+# Targets from counts made before each stage changed the database: the
+# cone file's 80 cells and two ties added, release 1.2's old cones of the
+# 32 registers (64 cells) and the two registers removed, no cell moved,
+# and the route's list before it ran, the 153 nets that the edit unroutes
+# and the 61 held signal nets over new pins, with a few held neighbours
+# that the route's checks may add. A first estimate of 160 nets, before
+# the held wires over new pins were seen, is recorded in runs/eco1.rst.
 [[goal]]
 figure = "cells_added"
 max = 82
@@ -120,4 +140,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 225

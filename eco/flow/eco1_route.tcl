@@ -79,8 +79,12 @@ proc route_faults {names report} {
     if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\w+)} $violation -> fx1 fy1 fx2 fy2 layer]} {
       error "eco1 route: unparsed fault in $report: [string trim $violation]"
     }
+    set mine {}
+    foreach {whole net} [regexp -all -inline {net:(\S+)} $violation] {
+      if {$net in $names && $net ni $mine} { lappend mine $net }
+    }
     lappend faults [list $layer [expr {round($fx1 * $dbu)}] [expr {round($fy1 * $dbu)}] \
-                                [expr {round($fx2 * $dbu)}] [expr {round($fy2 * $dbu)}] $others]
+                                [expr {round($fx2 * $dbu)}] [expr {round($fy2 * $dbu)}] $others $mine]
     puts "eco1 route: fault [string trim [lindex [split $violation \n] 0]] on $layer at $fx1 $fy1"
   }
   puts "eco1 route: [regexp -all {violation type:} $text] checker markers around the rerouted nets, [llength $faults] beside them"
@@ -159,6 +163,10 @@ foreach net [$block getNets] {
 puts "eco1 route: [llength $cleared] held nets over new pins routed again: [join $cleared {, }]"
 lappend names {*}$cleared
 
+# After the first round only the nets in a fault are routed again, each
+# round with the blockages so far, and every other rerouted net is held
+# as it came out.
+set rerouted  $names
 set blockages {}
 set dropped   {}
 for {set round 1} {1} {incr round} {
@@ -208,8 +216,13 @@ for {set round 1} {1} {incr round} {
     # The held signal nets in the router's faults are routed again with
     # the others in the next round.
     set blocking {}
+    set again    {}
     foreach {whole net} [regexp -all -inline {net:(\S+)} $text] {
-      if {$net in $names || $net in {VDD VSS} || $net in $blocking} continue
+      if {$net in {VDD VSS} || $net in $blocking || $net in $again} continue
+      if {$net in $names} {
+        lappend again $net
+        continue
+      }
       set db_net [$block findNet $net]
       if {$db_net eq "NULL" || [$db_net isSpecial]} continue
       if {![llength [$db_net getGuides]]} { error "eco1 route: held net $net has no guides to route it again" }
@@ -220,9 +233,9 @@ for {set round 1} {1} {incr round} {
     }
     file copy -force $build_dir/5_3_eco1_drc.rpt $build_dir/5_3_eco1_drc_$round.rpt
     puts "eco1 route: $left violations in round $round, held nets [join $blocking {, }] routed again"
+    set names [concat $again $blocking]
     foreach name $blocking {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-      lappend names $name
+      if {$name ni $rerouted} { lappend rerouted $name }
     }
     foreach name $names {
       set wire [[$block findNet $name] getWire]
@@ -231,14 +244,18 @@ for {set round 1} {1} {incr round} {
     continue
   }
 
-  set faults [route_faults $names $build_dir/5_3_eco1_check_$round.rpt]
+  set faults [route_faults $rerouted $build_dir/5_3_eco1_check_$round.rpt]
   if {![llength $faults]} break
   if {$round >= $max_rounds} { error "eco1 route: faults left after round $round, see 5_3_eco1_check_$round.rpt" }
   # Where a blockage was dropped, the held neighbour in the fault is routed
   # again with the others instead, so that the router keeps the spacing.
   set neighbours {}
+  set again      {}
   foreach fault $faults {
-    lassign $fault layer fx1 fy1 fx2 fy2 others
+    lassign $fault layer fx1 fy1 fx2 fy2 others mine
+    foreach net $mine {
+      if {$net ni $again} { lappend again $net }
+    }
     set blockage [list $layer [expr {$fx1 - 30}] [expr {$fy1 - 30}] [expr {$fx2 + 30}] [expr {$fy2 + 30}]]
     set clear 1
     foreach old $dropped {
@@ -261,7 +278,10 @@ for {set round 1} {1} {incr round} {
   }
   if {[llength $neighbours]} {
     puts "eco1 route: held neighbours [join $neighbours {, }] routed again"
-    lappend names {*}$neighbours
+  }
+  set names [concat $again $neighbours]
+  foreach name $neighbours {
+    if {$name ni $rerouted} { lappend rerouted $name }
   }
   foreach name $names {
     set wire [[$block findNet $name] getWire]
@@ -269,6 +289,8 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco1 route: round [expr {$round + 1}] routes [llength $names] nets with [llength $blockages] blockages"
 }
+puts "eco1 route: [llength $rerouted] nets routed again in all"
+
 puts "eco1 route: $round rounds"
 global_connect
 check_placement -verbose

@@ -39,7 +39,7 @@ the macros' typical-only views and is an estimate.
 | Port budgets | 450 / 500 / 400 ps, ring 2 ns | met: sdc and constrained pass; port registers within 24.1 ps of their mean; clock pin slew at TT at most 59.1 ps (at most 60) | sign-off run of `layout_r12`, c8586f9 |
 | SLVT share | at most 28% of cells | 8.13% | own check on `layout_r12`'s final database, c8586f9 |
 | Starting utilization | 54% | 53.95% over the L core (59.45% in the final design) | own check, floorplan and final database of `layout_r12` |
-| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | met: 1.87% VDD, 1.52% VSS at 87.04 mW; 2.33% and 1.89% at 1.25 x (`runs/ir_report_r12.txt`) | sign-off run of `layout_r12`, c8586f9 |
+| Static IR drop | 3% at 1.25 x peak power (2.4% at 1 x) | met: 1.87% VDD, 1.52% VSS at 87.04 mW; 2.33% and 1.89% at 1.25 x (`runs/ir_report_r12.txt`, every row in `runs/ir_rows_r12.txt`) | sign-off run of `layout_r12`, c8586f9 |
 | Global route | no overflow | met: 0 overflowing edges with M4 and M6 derated 10% and 8% | `layout_r10` to `layout_r12`, b2bdcca |
 | Routing, DRC, LVS | clean | met: no router rule fault, DRC and LVS pass, slew and capacitance pass in every mode | sign-off run of `layout_r12`, c8586f9 |
 | Planned size | 52,000 instances (estimate) | 73,975 cells at synthesis, 81,487 after the tree, 82,340 after global route repair, 82,473 in the final design | `layout_r12` |
@@ -47,6 +47,19 @@ the macros' typical-only views and is an estimate.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 80% (16 of 20) | sign-off run of `layout_r12`, c8586f9 |
 
 ## Status
+
+The block's configuration now holds the power grid, ports, pins, pin
+order and outline to the floorplan database, which the sign-off command
+compares on M8, M9, V7 and V8 (`[frozen]`), while the project's own check
+compares every VDD and VSS box on M1 to M7 and their cuts
+(`make check_supply_wires`, `doc/plan.rst`, section 12). A sign-off run of
+release 1.2's database with this configuration (run `block13_check`, commit
+28edbba) gave
+
+    SIGNOFF PASS sussexite_agg: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and `make own_checks own_checks_bad_cases` passed on the same database,
+with the supply wire check at 99,841 boxes as drawn.
 
 The design is **signed off** at commit 393f04d (release 1.2,
 `runs/release_1_2.rst`). `make signoff` on a fresh clone with an empty
