@@ -154,7 +154,7 @@ eco1_route_rounds_bad_case: eco1_route
 	  FLOW_ROUTE_CHECK=$(CURDIR)/tests/cases/held_route_check_fault.tcl \
 	  eco/eco_steps.sh eco/flow/eco1_route.tcl > $(ECO1_ROUNDS_CASE)/run.log 2>&1
 	grep -q 'eco1 route: faults left after round 6' $(ECO1_ROUNDS_CASE)/eco1_route.log
-	test $$(grep -c 'checker markers around the rerouted nets' $(ECO1_ROUNDS_CASE)/eco1_route.log) -eq 6
+	test $$(grep -c 'eco1 route: round [2-6] routes' $(ECO1_ROUNDS_CASE)/eco1_route.log) -eq 5
 
 # Reference model tests of the patched copy
 eco1_model_reference: eco1_src

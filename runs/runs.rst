@@ -84,7 +84,15 @@ layout_r12, first patch    sign-off  +3.0 ps    0           +2.3 ps    0        
 layout_r12, patch          patch     +3.0 ps    0           +2.3 ps    0          0     12,996 um2   ``layout_r12.rst``
 layout_r12, sign-off       sign-off  +3.0 ps    0           +2.3 ps    0          0     13,002 um2   ``layout_r12.rst``
 layout_r12, rebuilt        sign-off  +3.0 ps    0           +2.3 ps    0          0     13,002 um2   ``release_1_2.rst``
+eco1, route attempt 1      ECO route --         --          --         0          8     --           ``eco1.rst``
+eco1, route attempt 3      ECO route --         --          --         0          2     --           ``eco1.rst``
+eco1, route attempt 4      ECO route --         --          --         0          15    --           ``eco1.rst``
+eco1, route                ECO route +2.5 ps    0           +2.3 ps    0          0     12,997 um2   ``eco1.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
+
+In the ECO 1 rows, the DRC column of attempt 4 counts the router check's
+faults beside the rerouted nets after its fourth round, since its router
+left none, and that of attempt 1 the router's faults when it was stopped.
 
 The first placement ran with ``test_mode`` free in the flow, so its repair
 spent effort on paths that exist only in test mode. The overflow of 191 is a

@@ -116,6 +116,67 @@ quarter cut away, 44,347.5 um2 of L-shaped die and 43,850.1 um2 of
 L-shaped core, set by 54% utilization of the synthesized cell and macro
 area over the core.
 
+## ECO 1
+
+ECO 1 is the first change asked for after hand-off: from release 1.3 the
+core takes a `TIMEOUT` or `GRACE` of 0 as 1 and one above 32,767 as 32,767
+(interface specification, section 8.2), since the core compares deadlines
+as signed 16-bit differences. It is made on release 1.2's signed-off
+database, while the frozen design's RTL, testbench, model and scripts
+stay as they are and `make` still rebuilds release 1.2. The RTL,
+specification, model, testbench and document changes are patches in
+`eco/eco1/`, and `make eco1` builds the ECO from release 1.2's final
+database in `build/eco1/flow` (`runs/eco1.rst`):
+
+1. `eco1_src` and `eco1_synth` patch a copy of the sources and
+   synthesise it with the frozen settings.
+2. `eco1_cones` simulates both synthesised netlists and finds the 30
+   copy registers whose next state changed and the two bit 15 registers
+   that the clamp holds at 0, and stops on any other change.
+3. `eco1_edit` copies the new cones (80 cells) into the database beside
+   their registers with every other cell locked, ties the removed
+   registers' loads, closes scan chain 2 over them and sweeps the old
+   cones.
+4. `eco1_route` routes the changed nets with every other wire held, as the
+   patch stage does, in six rounds.
+5. `eco1_final` and `eco1_views` write the final database, GDS, netlist,
+   SPEF and views with the block's own scripts.
+
+The ECO adds cells on the base layers, so it is not a metal-only change
+(`doc/integration.rst`, section 9). Its configuration
+`signoff/sussexite_agg_eco1.toml` takes the block's locked limits and power
+file, and its `[frozen]` table holds ports, pins, pin order, outline,
+placement and clock tree to release 1.2's final database, with the 66
+removed cells under `except`. `make signoff` now runs the block and then
+the ECO. CI runs the ECO's design and bench checks and its model tests on
+the patched copy (`make eco1_bench eco1_model_reference`).
+
+The ECO's figures beside release 1.2's come from the ECO's sign-off run
+and own checks on its final database (scripts of commit 2fd7750,
+`runs/eco1.rst`, section 7):
+
+| Figure | Release 1.2 | ECO 1 |
+|---|---|---|
+| Setup at SS, func and mbist | +3.0 ps | +2.5 ps |
+| Hold at FF, SS, TT | +2.3, +6.0, +9.7 ps | +2.3, +6.0, +9.7 ps |
+| Clock tree (own check) | skew 59.4 / 41.0 ps, insertion 431.0 ps, macro lead 40.4 to 105.8 ps | the same, port registers 24.6 / 8.6 ps |
+| Power, static drop | 87.045 mW, 1.87% VDD, 1.52% VSS | 87.042 mW, 1.87% VDD, 1.52% VSS (`runs/ir_report_eco1.txt`) |
+| Router faults, DRC, LVS | 0, pass, pass | 0, pass, pass |
+| Coverage, mutants | 98.97% / 98.58%, 93.3% / 80% | 98.97% / 98.61%, 93.3% / 80%, and 9 of 9 clamp mutants |
+| Changes against release 1.2 | -- | 82 cells added, 66 removed, none moved, 281 nets rerouted |
+
+The ECO's sign-off run gave
+
+    SIGNOFF FAIL sussexite_agg_eco1 (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Its only miss is its own goal on rerouted nets: 281 against the 225
+estimated before the route, since the count also takes the nets that the
+edit deleted. It stands in `signoff/pending`. Every own check passed on
+the ECO's final database, among them scan shift with chain 2 at 2,077
+flip-flops. Release 1.2 stays the signed-off release. Release 1.3, a
+`make signoff` of the block and the ECO from an empty build folder and
+the release run of each configuration, has not been run.
+
 ## Documents
 
 | Document | Contents |
@@ -141,8 +202,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off tool's design, bench, coverage and mutant checks, the
-reference model's tests, the flow through placement, the early sign-off run
-on the placed database, and the floorplan check with its bad case. A dry run
+reference model's tests, the design and bench checks and the model tests
+of ECO 1's patched copy, the flow through placement, the early sign-off
+run on the placed database, and the floorplan check with its bad case. A dry run
 on a fresh clone of commit 596bb48 with an empty HOME passed in 21 min 0 s,
 on an otherwise idle machine; one of commit 268395d passed in 63 min 40 s
 at low priority beside a 14-thread detailed route, one of commit
@@ -201,3 +263,7 @@ CHECK_SPEF_SLOW=build/flow/5_1_clock_slow.spef
 CHECK_SPEF_FAST=build/flow/5_1_clock_fast.spef`).
 `make views` writes the abstract and timing models, and `make check_views`
 checks them as a top level reads them (`runs/views_r2.rst`).
+`make eco1` builds ECO 1 from the block's final database, `make
+eco1_signoff` runs its sign-off and own checks, and
+`make eco1_route_rounds_bad_case` shows the held route's round limit on
+a bad input (`runs/eco1.rst`).
