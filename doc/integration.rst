@@ -273,9 +273,16 @@ shift period.
 Release 1.3 adds ECO 1 to release 1.2's layout. The core takes a
 ``TIMEOUT`` or ``GRACE`` of 0 as 1 and one above 32,767 as 32,767, while the
 ring registers read back the value written (interface specification,
-section 8.2). Ports, pins, outline, clock tree and power grid are those
-of release 1.2. The ECO's views are written by ``make eco1`` into
-``build/eco1/flow`` under the same names as the block's.
+section 8.2). Ports, pins, pin order, outline and power grid are those
+of release 1.2, and so are the clock tree's cells and places. The tree
+has lost the two sinks below, and one of its leaf nets was routed again.
+On the ECO's final database the own clock tree check found ``clk`` on
+14,549 registers, with the least and most arrivals of section 5, a median
+and a port mean 0.1 ps earlier at the slow corner (396.8 ps) and the port
+registers within 24.6 ps and 8.6 ps of their mean (``runs/eco1.rst``,
+section 7). The ``ring_clk`` figures are unchanged. The ECO's views are written by
+``make eco1`` into ``build/eco1/flow`` under the same names as the
+block's, and were not checked by ``make check_views``.
 
 The clamp holds bit 15 of both copies at 0, so synthesis drops the two
 registers of that bit. In the ECO their loads read a tie cell, and scan
@@ -285,6 +292,6 @@ in section 8.
 
 The block holds no spare cells, so ECO 1 adds cells on the base layers
 and is not a metal-only change: 82 cells were added beside their
-registers in sites that fill had held. A later change after the masks
+registers in sites that fill had held (``runs/eco1.rst``, section 3). A later change after the masks
 are made can only rewire the cells that exist, and the block has no
 spare gates for that. A change of function then needs new base layers.
