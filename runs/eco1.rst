@@ -234,6 +234,11 @@ and ``runs/ir_rows_eco1.txt``.
            fail nets_rerouted: 281 (at most 225)
    SIGNOFF FAIL sussexite_agg_eco1 (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
 
+With the miss listed in ``signoff/pending``, the run again
+(``build/signoff/eco1_open``) gave ``SIGNOFF OPEN sussexite_agg_eco1 (not
+signed off): 29 passed; open: goals``, the record check passing against
+the first run's figures.
+
 Every other check passed, among them equiv (the ECO's final netlist
 against the patched RTL's synthesised netlist), rtl, gatesim, crossings,
 frozen, slack in every mode and corner, routing, DRC, LVS, IR, coverage

@@ -171,7 +171,11 @@ The ECO's sign-off run gave
 
 Its only miss is its own goal on rerouted nets: 281 against the 225
 estimated before the route, since the count also takes the nets that the
-edit deleted. It stands in `signoff/pending`. Every own check passed on
+edit deleted. It stands in `signoff/pending`, and the run again with it
+listed (`build/signoff/eco1_open`, same commit) gave
+
+    SIGNOFF OPEN sussexite_agg_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+ Every own check passed on
 the ECO's final database, among them scan shift with chain 2 at 2,077
 flip-flops. Release 1.2 stays the signed-off release. Release 1.3, a
 `make signoff` of the block and the ECO from an empty build folder and
