@@ -172,7 +172,7 @@ The ECO's sign-off run gave
 Its only miss is its own goal on rerouted nets: 281 against the 225
 estimated before the route, since the count also takes the nets that the
 edit deleted. It stands in `signoff/pending`, and the run again with it
-listed (`build/signoff/eco1_open`, same commit) gave
+listed (`build/signoff/eco1_open`, commit 899f251) gave
 
     SIGNOFF OPEN sussexite_agg_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
  Every own check passed on
