@@ -175,8 +175,8 @@ edit deleted. It stands in `signoff/pending`, and the run again with it
 listed (`build/signoff/eco1_open`, commit 899f251) gave
 
     SIGNOFF OPEN sussexite_agg_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
- Every own check passed on
-the ECO's final database, among them scan shift with chain 2 at 2,077
+
+Every own check passed on the ECO's final database, among them scan shift with chain 2 at 2,077
 flip-flops. Release 1.2 stays the signed-off release. Release 1.3, a
 `make signoff` of the block and the ECO from an empty build folder and
 the release run of each configuration, has not been run.
