@@ -218,8 +218,10 @@ at low priority beside a 14-thread detailed route, one of commit
 idle machine, one of commit aef4e31 (release 1.1's records) in
 13 min 35 s on an otherwise idle machine, one of commit b79d05e in
 12 min 8 s at low priority beside the patch stage and final of release
-1.2's rebuild, and one of commit 9cc10d7 (release 1.2's records) in
-11 min 42 s on an otherwise idle machine.
+1.2's rebuild, one of commit 9cc10d7 (release 1.2's records) in
+11 min 42 s on an otherwise idle machine, and one of commit 2dd4dc8
+(with ECO 1's checks) in 22 min 2 s at low priority beside the ECO's
+sign-off run and round limit case.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
