@@ -282,7 +282,7 @@ and a port mean 0.1 ps earlier at the slow corner (396.8 ps) and the port
 registers within 24.6 ps and 8.6 ps of their mean (``runs/eco1.rst``,
 section 7). The ``ring_clk`` figures are unchanged. The ECO's views are written by
 ``make eco1`` into ``build/eco1/flow`` under the same names as the
-block's, and were not checked by ``make check_views``.
+block's, and pass ``make check_views`` on that folder.
 
 The clamp holds bit 15 of both copies at 0, so synthesis drops the two
 registers of that bit. In the ECO their loads read a tie cell, and scan

@@ -163,8 +163,11 @@ round 6 (``make eco1_route_rounds_bad_case``, result in section 8).
 ``make eco1_final`` runs the block's ``flow/final.tcl`` on the ECO's build
 folder (0.8 min): final database, DEF, netlist, SDC, SPEF and GDS.
 ``make eco1_views`` writes the abstract and a timing model per corner
-with the block's ``flow/views.tcl`` (16 min beside the sign-off run). The
-view checks of ``scripts/views.mk`` were not run on the ECO's views.
+with the block's ``flow/views.tcl`` (16 min beside the sign-off run).
+``make check_views`` on the ECO's build folder passed every check: the
+abstract, the timing models within 2.0 ps of the block's port timing at
+the slow corner and 1.6 ps at the fast one (10 ps allowed), and the
+netlist and SPEF, which reproduce the flow's timing.
 
 6. Frozen figures
 =================
@@ -297,7 +300,6 @@ round writes and reads the whole design's DEF.
   alone, listed in ``signoff/pending``.
 - Release 1.3 (``make signoff`` on a fresh clone with an empty build
   folder, then the release runs) was not run.
-- The ECO's views were written but not checked.
 - The edit stage ran twice on the same inputs. The second run listed the
   new nets in another order (``eco1_tie_net_2`` second), which was not
   traced, and the route of record used the second.
