@@ -39,7 +39,7 @@ signoff: final views eco1
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) -k own_checks own_checks_bad_cases || status=1; \
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1 || status=1; \
-	$(MAKE) -k eco1_own_checks eco1_clamp_mutants eco1_frozen_rtl_bench eco1_cones_bad_case || status=1; \
+	$(MAKE) -k eco1_own_checks eco1_check_views eco1_clamp_mutants eco1_frozen_rtl_bench eco1_cones_bad_case || status=1; \
 	exit $$status
 
 include flow/flow.mk

@@ -114,11 +114,11 @@ ECO1_CONFIG  = signoff/sussexite_agg_eco1.toml
 ECO1_CHECKS  = $(CURDIR)/$(ECO1_BUILD)/own_checks
 
 .PHONY: eco1_signoff eco1_own_checks eco1_function eco1_bench eco1_clamp_mutants eco1_route_rounds_bad_case \
-        eco1_model_reference eco1_frozen_rtl_bench eco1_cones_bad_case
+        eco1_model_reference eco1_frozen_rtl_bench eco1_cones_bad_case eco1_check_views
 
 eco1_signoff: eco1
 	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1; status=$$?; \
-	$(MAKE) -k eco1_own_checks eco1_clamp_mutants eco1_frozen_rtl_bench eco1_cones_bad_case || status=1; \
+	$(MAKE) -k eco1_own_checks eco1_check_views eco1_clamp_mutants eco1_frozen_rtl_bench eco1_cones_bad_case || status=1; \
 	exit $$status
 
 eco1_own_checks:
@@ -195,3 +195,8 @@ eco1_cones_bad_case: eco1_synth synth
 	grep -q 'netlist_cones: 16 changes outside' $(ECO1_CONES_CASE)/run.log
 	test ! -e $(ECO1_CONES_CASE)/cones.txt
 	@echo "eco1: the cone search stops on changes outside the ECO"
+
+# View checks of the ECO's views, as the block's are checked
+eco1_check_views: eco1_views
+	$(MAKE) check_views FLOW_BUILD=$(ECO1_FLOW) VIEWS_BUILD=$(CURDIR)/build/views_check/eco1 \
+	  VIEWS_REPORT=$(ECO1_FLOW)/5_4_eco1.txt

@@ -164,8 +164,8 @@ round 6 (``make eco1_route_rounds_bad_case``, result in section 8).
 folder (0.8 min): final database, DEF, netlist, SDC, SPEF and GDS.
 ``make eco1_views`` writes the abstract and a timing model per corner
 with the block's ``flow/views.tcl`` (16 min beside the sign-off run).
-``make check_views`` on the ECO's build folder passed every check: the
-abstract, the timing models within 2.0 ps of the block's port timing at
+``make eco1_check_views`` (``check_views`` on the ECO's build folder)
+passed every check: the abstract, the timing models within 2.0 ps of the block's port timing at
 the slow corner and 1.6 ps at the fast one (10 ps allowed), and the
 netlist and SPEF, which reproduce the flow's timing.
 
