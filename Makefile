@@ -7,12 +7,12 @@ export TMPDIR ?= /tmp
 CONFIG        = signoff/sussexite_agg.toml
 SIGNOFF_OUT   = build/signoff
 
-.PHONY: ci bench function early signoff
+.PHONY: ci bench function early signoff clamp_mutants
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: function eco1_bench model-reference eco1_model_reference place early check_floorplan check_floorplan_bad_case
+ci: function model-reference place early check_floorplan check_floorplan_bad_case
 
 # ----------------------------------------------------------------------------
 # Function: design description, bench and mutants on the RTL
@@ -30,20 +30,22 @@ early: place
 	signoff run $(CONFIG) --early build/flow/3_place.odb --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------
-# Full sign-off: synthesis to GDS, ECOs included, then every check
+# Full sign-off: synthesis to GDS, then every check
 # ----------------------------------------------------------------------------
-# The block's sign-off run, its own checks and their bad cases, then ECO 1's
-# sign-off run and own checks all run, and the target fails if any fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv for both.
-signoff: final views eco1
+# The block's sign-off run, its own checks and view checks with their bad
+# cases, and the clamp mutants all run, and the target fails if any fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: final views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) -k own_checks own_checks_bad_cases || status=1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco1 || status=1; \
-	$(MAKE) -k eco1_own_checks eco1_check_views eco1_clamp_mutants eco1_frozen_rtl_bench eco1_cones_bad_case || status=1; \
+	$(MAKE) -k own_checks own_checks_bad_cases check_views views_bad_cases clamp_mutants || status=1; \
 	exit $$status
+
+# The bench's config_range run against hand mutants of the TIMEOUT and
+# GRACE clamp, which the sign-off draw may not hold
+clamp_mutants:
+	scripts/clamp_mutants.sh build/checks/clamp_mutants
 
 include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
 include scripts/views.mk
-include eco/eco1.mk

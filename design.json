@@ -38,16 +38,16 @@
     "plusargs": [
       "+test=workload",
       "+test=duplicates",
-      "+test=framing",
+      "+test=framing,dropped_stream",
       "+test=deadline",
       "+test=backpressure",
       "+test=races",
       "+test=ring",
       "+test=bist",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset_core,reset_ring",
       "+test=reset_sweep",
-      "+test=start +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=config_range"
     ]
   },
   "spec": "doc/interface.rst",

@@ -63,10 +63,13 @@ set_timing_derate -late  1.05 -net_delay
 
 # The macros have a typical view only, so they are derated by 10% at every
 # corner: their delays both ways, and their setup and hold checks upwards.
+# OpenSTA applies the late check derate to setup checks and the early one
+# to hold checks, so both are set.
 foreach macro {fakeram7_64x256 fakeregfile_64x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # ----------------------------------------------------------------------------

@@ -226,9 +226,11 @@ Port                Dir Width Use
 ``release_sums``    out 512   Release register, low bank in [255:0]
 =================== === ===== =================================================
 
-The pair counts as used at the edge after ``beat_read`` and three edges
-later, whether or not the write takes place, and ``release_accept`` is low for
-those edges. The release register loads at the edge after the accepted read.
+The pair counts as used at the edge after ``beat_read`` and at the edge
+after ``beat_write``, and ``release_accept`` is low for those edges. A beat
+whose write does not take place (its packet commits nothing) leaves the
+pair free three edges later. The release register loads at the edge after
+the accepted read.
 
 7.2 Release path
 ----------------

@@ -55,6 +55,10 @@ CONFIGURATION_MASKS = {
     ADDRESS_GRACE:        0xFFFF,
 }
 
+# Range of the core's copies of TIMEOUT and GRACE (release 1.3 on)
+CORE_TIME_MINIMUM = 1
+CORE_TIME_MAXIMUM = 32767
+
 RING_OP_NONE = 0
 RING_OP_WRITE = 1
 RING_OP_READ = 2
@@ -120,6 +124,11 @@ def job_older(job, held):
 
 def time_passed(now, mark):
     return to_signed(now - mark, 16) >= 0
+
+
+def core_time(value):
+    """TIMEOUT or GRACE as the core takes it: 0 as 1, above 32,767 as 32,767."""
+    return min(max(value, CORE_TIME_MINIMUM), CORE_TIME_MAXIMUM)
 
 
 def popcount(bitmap):
@@ -359,6 +368,14 @@ class SussexiteAggModel:
             return MAX_CONTRIBUTORS
         return value
 
+    # A register read returns the value written. The core's copy is held to
+    # 1 to 32,767, because deadlines are compared as signed 16-bit differences.
+    def timeout(self):
+        return core_time(self.registers[ADDRESS_TIMEOUT])
+
+    def grace(self):
+        return core_time(self.registers[ADDRESS_GRACE])
+
     def count_event(self, name):
         self.counters[name] = (self.counters[name] + 1) % COUNTER_MODULUS
 
@@ -426,7 +443,7 @@ class SussexiteAggModel:
             record = self.slots[slot]
             record.state = "open"
             record.job = job
-            record.deadline = (self.time + self.registers[ADDRESS_TIMEOUT]) % TIME_MODULUS
+            record.deadline = (self.time + self.timeout()) % TIME_MODULUS
             record.bitmap = bit
             record.count = 1
             self.accumulate(record.sums, elements, True)
@@ -485,7 +502,7 @@ class SussexiteAggModel:
                 correction.released = record.bitmap
                 correction.late_bitmap = 0
                 correction.late_count = 0
-                correction.grace_end = (self.time + self.registers[ADDRESS_GRACE]) % TIME_MODULUS
+                correction.grace_end = (self.time + self.grace()) % TIME_MODULUS
                 correction.original_granted = False
                 return
 

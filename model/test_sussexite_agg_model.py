@@ -443,6 +443,34 @@ def test_deadline_across_time_wrap():
     assert model.slots[1].state == "ready"
 
 
+def test_core_holds_timeout_and_grace_to_range():
+    written = [0, 1, 32767, 32768, 40000, 65535]
+    taken = [1, 1, 32767, 32767, 32767, 32767]
+    assert [agg.core_time(value) for value in written] == taken
+    for value, core in zip(written, taken):
+        model = engine(timeout=value, grace=100)
+        assert model.ring_read(agg.ADDRESS_TIMEOUT) == (value, False)
+        model.time_base(1000)
+        model.packet(1, job(1, 0), 0)
+        assert model.slots[1].deadline == (1000 + core) % 65536
+        model.time_base(1000 + core - 1)
+        assert model.slots[1].state == "open"
+        model.time_base(1000 + core)
+        assert model.slots[1].state == "ready"
+
+        model = engine(timeout=100, grace=value)
+        assert model.ring_read(agg.ADDRESS_GRACE) == (value, False)
+        model.time_base(1000)
+        model.packet(1, job(1, 0), 0)
+        model.time_base(1100)
+        assert model.corrections[0].grace_end == (1100 + core) % 65536
+        model.time_base(1100 + core - 1)
+        assert model.packet(1, job(1, 0), 1).row == 3
+        model.time_base(1100 + core)
+        assert model.corrections[0].state == "waiting"
+        assert model.packet(1, job(1, 0), 2).row == 7
+
+
 def test_lowered_contributors_acts_at_next_sum():
     model = engine(contributors=4)
     for contributor in range(3):

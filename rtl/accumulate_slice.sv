@@ -44,8 +44,9 @@ module accumulate_slice #(
   logic         release_clock;
 
   // Beat schedule
-  // A beat's write comes three edges after its read, so the pair is busy
-  // at both edges whether or not the write happens.
+  // A beat's write comes three edges after its read. A release read takes
+  // an edge with no beat read and no bank write, so a beat whose packet
+  // commits nothing holds no edge from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_delay_1 <= 1'b0;
@@ -60,7 +61,7 @@ module accumulate_slice #(
     end
   end
 
-  assign release_accept = release_request && !beat_read && !read_delay_3;
+  assign release_accept = release_request && !beat_read && !beat_write;
 
   // Bank port
   assign bank_enable  = beat_read || beat_write || release_accept;
