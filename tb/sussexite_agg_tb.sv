@@ -3467,6 +3467,58 @@ module sussexite_agg_tb;
   endtask
 
   // ==========================================================================
+  // Run: dropped_stream (full slot behind back-to-back badly framed packets)
+  // ==========================================================================
+  task automatic run_dropped_stream();
+    bit [15:0] job;
+    bit [15:0] stream_job;
+    longint    filled;
+    longint    latency;
+
+    ring_write(ADDRESS_CONTRIBUTORS, 2);
+    job        = job_value(12'h340, 0);
+    stream_job = job_value(12'h341, 0);
+    packet_first_cycle.delete();
+    result_first_cycle.delete();
+
+    // Fill slot 10, then 150 two-beat packets
+    send(10, job, 0, ACCEPTED);
+    send(10, job, 1, ACCEPTED);
+    for (int i = 0; i < 150; i++)
+      send_misframed(40, stream_job, i % 2, 2);
+    flush();
+    wait_results();
+
+    // Stream shape
+    if (packet_first_cycle.size() != 152 ||
+        packet_first_cycle[2] - packet_first_cycle[1] != 4 ||
+        packet_first_cycle[151] - packet_first_cycle[2] != 298)
+      error("the dropped packets did not follow slot 10's packets back to back");
+
+    // Release latency
+    // At an idle port slot 10's first result beat comes 18 cycles after the
+    // first beat of the packet that filled it. The bound allows one packet
+    // time (4 cycles) more.
+    filled = packet_first_cycle[1];
+    if (result_first_cycle.size() != 1) begin
+      error($sformatf("%0d results came out, slot 10's alone expected", result_first_cycle.size()));
+    end else begin
+      latency = result_first_cycle[0] - filled;
+      if (latency > 22)
+        error($sformatf("slot 10's first result beat came %0d cycles after it was filled, bound 22",
+                        latency));
+    end
+    check_counters("dropped_stream");
+
+    // Slot 40 still idle
+    send(40, stream_job, 0, ACCEPTED);
+    send(40, stream_job, 1, ACCEPTED);
+    flush();
+    wait_results();
+    check_counters("dropped_stream, slot 40 after the stream");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   // Clocks start once the plusargs are read
@@ -3489,26 +3541,27 @@ module sussexite_agg_tb;
   end
 
   // Each run is its own process, which keeps the simulator's functions small
-  string run_names [13] = '{"workload", "duplicates", "framing", "deadline", "backpressure",
+  string run_names [14] = '{"workload", "duplicates", "framing", "deadline", "backpressure",
                             "races", "ring", "bist", "reset_core", "reset_ring", "reset_sweep",
-                            "start", "config_range"};
+                            "start", "config_range", "dropped_stream"};
   string run_list [$];
   int    run_selected   = -1;
   bit    run_finished   = 1'b0;
 
-  initial begin wait (run_selected == 0);  run_workload();     run_finished = 1'b1; end
-  initial begin wait (run_selected == 1);  run_duplicates();   run_finished = 1'b1; end
-  initial begin wait (run_selected == 2);  run_framing();      run_finished = 1'b1; end
-  initial begin wait (run_selected == 3);  run_deadline();     run_finished = 1'b1; end
-  initial begin wait (run_selected == 4);  run_backpressure(); run_finished = 1'b1; end
-  initial begin wait (run_selected == 5);  run_races();        run_finished = 1'b1; end
-  initial begin wait (run_selected == 6);  run_ring();         run_finished = 1'b1; end
-  initial begin wait (run_selected == 7);  run_bist();         run_finished = 1'b1; end
-  initial begin wait (run_selected == 8);  run_reset_core();   run_finished = 1'b1; end
-  initial begin wait (run_selected == 9);  run_reset_ring();   run_finished = 1'b1; end
-  initial begin wait (run_selected == 10); run_reset_sweep();  run_finished = 1'b1; end
-  initial begin wait (run_selected == 11); run_start();        run_finished = 1'b1; end
-  initial begin wait (run_selected == 12); run_config_range(); run_finished = 1'b1; end
+  initial begin wait (run_selected == 0);  run_workload();       run_finished = 1'b1; end
+  initial begin wait (run_selected == 1);  run_duplicates();     run_finished = 1'b1; end
+  initial begin wait (run_selected == 2);  run_framing();        run_finished = 1'b1; end
+  initial begin wait (run_selected == 3);  run_deadline();       run_finished = 1'b1; end
+  initial begin wait (run_selected == 4);  run_backpressure();   run_finished = 1'b1; end
+  initial begin wait (run_selected == 5);  run_races();          run_finished = 1'b1; end
+  initial begin wait (run_selected == 6);  run_ring();           run_finished = 1'b1; end
+  initial begin wait (run_selected == 7);  run_bist();           run_finished = 1'b1; end
+  initial begin wait (run_selected == 8);  run_reset_core();     run_finished = 1'b1; end
+  initial begin wait (run_selected == 9);  run_reset_ring();     run_finished = 1'b1; end
+  initial begin wait (run_selected == 10); run_reset_sweep();    run_finished = 1'b1; end
+  initial begin wait (run_selected == 11); run_start();          run_finished = 1'b1; end
+  initial begin wait (run_selected == 12); run_config_range();   run_finished = 1'b1; end
+  initial begin wait (run_selected == 13); run_dropped_stream(); run_finished = 1'b1; end
 
   // A test name may list runs separated by commas, done in that order
   function automatic void split_runs(string names);
