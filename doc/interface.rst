@@ -92,6 +92,9 @@ Port                Dir   Width Clock      Description
 ``ring_out_data``   out   32    ring_clk   Ring word, to the next node
 =================== ===== ===== ========== ===================================
 
+``time_base`` may stand still or step by more than one. It must not step
+back, and must advance by less than 32,768 in any 256 ``clk`` cycles.
+
 3. Packet formats
 =================
 
@@ -171,11 +174,13 @@ closed      Result read out. Job value, bitmap and count still held.
 
 An open slot becomes ready when its count reaches the configured number of
 contributors (``CONTRIBUTORS``), or when the time base passes its deadline.
-The deadline is set when the slot opens, to the time base at that cycle plus
-``TIMEOUT``. A slot becomes ready on its deadline between the cycle at which
-``time_base`` - deadline, as a signed 16-bit number, is first zero or more and
-256 cycles later. Both differences are taken modulo 2^16, so the time base may
-wrap.
+The deadline is set when the slot opens, to the ``time_base`` value sampled
+one cycle after the decision (section 7.1), plus ``TIMEOUT``. A slot becomes
+ready on its deadline between the cycle at which ``time_base`` - deadline, as
+a signed 16-bit number, is first zero or more and 256 cycles later. Both
+differences are taken modulo 2^16, so the time base may wrap. This window and
+the grace window of section 4.2 count ``time_base`` as the core registers it,
+one cycle after the port.
 
 4.2 Correction slots
 --------------------
@@ -261,7 +266,8 @@ on the fourth alone. A packet with ``in_last`` on an earlier beat ends there.
 A packet whose fourth beat has ``in_last`` low goes on up to and including the
 next beat with ``in_last`` high. Either error drops the whole packet and
 counts one ``FRAMING`` event. A dropped packet leaves no other trace: no sum,
-bitmap, count, state or other counter changes.
+bitmap, count, state or other counter changes, and no result is delayed by
+it (section 6.1).
 
 The beats of a packet may be separated by idle cycles. A packet whose four
 beats arrive in four consecutive cycles is processed as it arrives. A packet
@@ -288,18 +294,37 @@ which is five cycles after it is presented on ``in_data``.
 
 The release arbiter grants one ready slot at a time, round robin over the 64
 slot numbers, starting after the last slot granted, and at slot 0 after a core
-reset. It does not grant a slot
-while a contribution to that slot is in flight. Result packets leave in grant
-order, and the beats of one packet leave without any other packet's beats
-between them. A result packet can start every eight cycles.
+reset. It does not grant a slot from the decision on a contribution summed
+into it until that contribution's last bank write (section 7.1). Result
+packets leave in grant order, and the beats of one packet leave without any
+other packet's beats between them. ``out_valid`` may be low between the beats
+of a packet. A result packet can start every eight cycles with 16 lanes and
+every 16 cycles with 8.
+
+The cycles from a slot becoming ready to ``out_valid`` rising with the first
+beat of its result are listed below. They hold with the result port idle, no
+other slot ready or granted and no contribution in the block.
+
+================== ================= =================
+``MULTIPLY_LANES`` Aggregation slot  Correction slot
+================== ================= =================
+16                 10                9
+8                  11                10
+================== ================= =================
+
+For a slot filled by a packet at an idle port, the grant waits for that
+packet's last bank write. ``out_valid`` then rises with the first result beat
+18 cycles after the packet's first beat is presented on ``in_data`` (19 cycles
+with 8 lanes).
 
 6.2 Back pressure
 -----------------
 
 ``out_ready`` may stay low for any time. The block then holds the beat on
-``out_data`` and the header unchanged, stops reading further slots, and keeps
-accepting contributions. Slots that become ready meanwhile wait in the
-arbiter. Late contributions for a ready or draining slot go to its correction
+``out_data`` and the header unchanged and keeps accepting contributions. It
+grants at most two further slots, each in round robin as it becomes ready,
+or three when the held beat is one of the last four of its packet. Later
+ones wait in the arbiter. Late contributions for a ready or draining slot go to its correction
 slot, never to its own sums, so a waiting result is never changed.
 
 6.3 Header
@@ -324,14 +349,15 @@ Port               Aggregation result                  Correction result
 -----------------------------------------
 
 The decision on a contribution is taken two cycles after its first beat is
-registered at the port. An expiry of the same slot at the same edge comes
-after the decision, so the contribution is summed and is part of the release.
-An expiry at an earlier edge makes the contribution late. A slot that receives
-a summed contribution stays in flight until that contribution's last bank
-write, and the arbiter does not grant it before then, so every release holds
-exactly the contributions its count and bitmap name. A grant at the same edge
-as a first beat needs no special case, because the decision then sees the slot
-in drain.
+registered at the port. A held packet (section 5.2) is decided three cycles
+after its fourth beat is taken. An expiry of the same slot at the same edge
+comes after the decision, so the contribution is summed and is part of the
+release. An expiry at an earlier edge makes the contribution late. A slot
+that receives a summed contribution stays in flight until that contribution's
+last bank write, and the arbiter does not grant it before then, so every
+release holds exactly the contributions its count and bitmap name. A grant at
+the same edge as a first beat needs no special case, because the decision then
+sees the slot in drain.
 
 7.2 Two contributions to one slot
 ---------------------------------
@@ -365,8 +391,10 @@ dropped as late (rows 5 and 7).
 
 A new ``TIMEOUT`` applies to slots that open after the core takes it. A new
 ``GRACE`` applies to correction slots linked after that. A new
-``CONTRIBUTORS`` applies to decisions after that. An open slot whose count is
-at or above a lowered ``CONTRIBUTORS`` becomes ready at its next summed
+``CONTRIBUTORS`` applies to decisions after that. Row 1 of the decision
+table takes the value at the decision, and the full-count check of a summed
+contribution takes it one cycle later. An open slot whose count is at or
+above a lowered ``CONTRIBUTORS`` becomes ready at its next summed
 contribution or at its deadline.
 
 7.6 Ring against counters
@@ -385,7 +413,8 @@ the read word reached the block.
 The ring passes 32-bit words from node to node. Every node registers
 ``ring_in_*`` and drives ``ring_out_*`` one ``ring_clk`` cycle later. A frame
 is two words with ``ring_in_valid`` high in consecutive cycles: a command word
-and a data word. A cycle with ``ring_in_valid`` low ends any frame. A lone
+and a data word. A cycle with ``ring_in_valid`` low ends any frame, and a
+valid word right after a frame's data word starts a new frame. A lone
 command word is passed on with its hop, done and error bits changed as for a
 frame, but no register is read or written. The command word is laid out as
 follows.
@@ -412,7 +441,8 @@ A write to a read-only register is ignored and sets error.
 -------------
 
 The registers are listed below. Counters are 32 bits, count modulo 2^32, are
-cleared by the core reset alone, and are read-only.
+cleared by the core reset alone, and are read-only. Bits outside a
+register's field are ignored on a write and read as 0.
 
 ======== ================= ====== ========= =====================================
 Address  Name              Access Reset     Use
@@ -433,11 +463,9 @@ Address  Name              Access Reset     Use
 0x18     ``CORRECTIONS``   RO     0         Correction result packets granted
 ======== ================= ====== ========= =====================================
 
-``TIMEOUT`` and ``GRACE`` should lie from 1 to 32,767. From release 1.3
-the core takes a value of 0 as 1 and a value above 32,767 as 32,767, for
-each of the two registers, while the register reads back the value
-written. Before release 1.3 the core took the value as written, so a
-deadline more than 32,768 cycles ahead read as already passed.
+``TIMEOUT`` and ``GRACE`` should lie from 1 to 32,767. The core takes a
+value of 0 as 1 and a value above 32,767 as 32,767, for each of the two
+registers, while the register reads back the value written.
 ``BIST_CONTROL`` reads back 0. ``BIST_STATUS`` holds the following bits.
 
 =========== ================================================================
@@ -456,8 +484,8 @@ Bits        Use
 
 The core works from a copy of ``CONTRIBUTORS``, ``TIMEOUT``, ``GRACE`` and the
 BIST start, which is renewed continuously through a request and acknowledge
-handshake. From release 1.3 the copies of ``TIMEOUT`` and ``GRACE`` are
-held to 1 to 32,767 as section 8.2 gives. A write reaches the core within 64 ``clk`` cycles. After a core
+handshake. The copies of ``TIMEOUT`` and ``GRACE`` are held to 1 to
+32,767 as section 8.2 gives. A write reaches the core within 64 ``clk`` cycles. After a core
 reset the core takes a fresh copy before it raises ``in_ready``.
 
 9. Memory BIST
@@ -466,10 +494,14 @@ reset the core takes a fresh copy before it raises ``in_ready``.
 A write of 1 to bit 0 of ``BIST_CONTROL`` starts a March C- test of all ten
 macros at once, at full clock rate, with solid data of all zeros and all ones.
 From the start the block accepts no contribution and sends no result, and it
-stays so after the test has ended, until the next core reset. ``BIST_STATUS``
-shows the progress and the result until that reset. The slot contents are
-lost, so a core reset must follow a BIST run before traffic. A start while a
-test is running or done is ignored.
+stays so after the test has ended, until the next core reset. A start cuts a
+result packet in progress, a beat waiting on ``out_ready`` included, as a core
+reset does. A run takes at most 650 ``clk`` cycles from the start's arrival in
+the core, which is within 64 ``clk`` cycles of the write. ``BIST_STATUS``
+shows the progress and the result until that reset, and a read of it has the
+same delay as a counter read (section 7.6). The slot contents are lost, so a
+core reset must follow a BIST run before traffic. A start while a test is
+running or done is ignored.
 
 10. Resets
 ==========
@@ -527,5 +559,8 @@ The RTL is frozen at commit f6cab22, the RTL that the first full layout
 pass was built from. From then on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit and in ``runs/``.
 
-Release 1.3 adds one change as an ECO on release 1.2's layout: the core
-holds ``TIMEOUT`` and ``GRACE`` to 1 to 32,767 (section 8.2).
+Release 1.3 is laid out anew from RTL with two changes after the freeze.
+The core holds ``TIMEOUT`` and ``GRACE`` to 1 to 32,767 (section 8.2), and
+a bank pair's release read waits only for a bank write that takes place,
+so that packets that commit nothing cannot hold a release back
+(section 5.2).

@@ -103,13 +103,12 @@ beat b is registered at edge 1+b and takes pair b, as follows.
 Edge  Action
 ===== ===========================================================================
 1+b   Beat b registered at the port. At edge 1 the header too, with each
-      correction slot's compare of its slot and job against it, and the
-      named slot is marked in flight.
+      correction slot's compare of its slot and job against it.
 2     Bitmap and state file rows of the named slot read. Correction match
       registered.
 2+b   Pair b read at the row of the target slot (named or correction).
 3     Decision registered, from the file rows, the slot state and the
-      correction slots.
+      correction slots. The target of a summed contribution enters flight.
 3+b   Pair b read data registered.
 4     Framing verdict registered (beat 3 with ``in_last``).
 4+b   Pair b sums registered: element plus sum, or element alone for the first
