@@ -348,46 +348,51 @@ window, or every result's count, bitmap and sums are matched to what was sent
 and the counters must account for every contribution exactly once. Its runs
 are listed below, with the simulated time of each.
 
-================== ================================================================ ==========
-Run                Covers                                                           Simulated
-================== ================================================================ ==========
-``workload``       4,000 packets, two contributors a round, a packet every 4        16 us
-                   cycles, every result checked. Prints both rate figures.
-``duplicates``     Every decision row, duplicates in flight, invalid slots and      81 us
-                   contributors, rounds across the wrap, all counts 1 to 56,
-                   every sum near a rounding step (section 7.2)
-``framing``        Short, long and gapped packets, no trace, ``in_ready`` low 4     3 us
-                   cycles after a gapped packet
-``dropped_stream`` 150 two-beat packets back to back behind a full slot, whose      1 us
-                   first result beat must come within 22 cycles of the first beat
-                   of the packet that filled it (18 at an idle port)
-``deadline``       Expiry, grace, correction headers, late drop, next round in      42 us
-                   grace, nine expiries for eight correction slots, time base
-                   wrap, a deadline among steady openings (section 7.3)
-``backpressure``   ``out_ready`` low for 400 cycles and more with late               12 us
-                   contributions to ready and draining slots, round robin order
-``races``          Expiry, grace end and a first beat swept cycle by cycle across   73 us
-                   the deadline, the grace end and a grant
-``ring``           Every register, hop counts, done and error bits, lone command    5 us
-                   words, counters after traffic
-``bist``           BIST through the ring, stopped engine, core reset, traffic after 5 us
-``reset_core``,    Core reset of 4 cycles with slots in every state, first access   8 us
-``reset_ring``     after it, then a fresh start of both domains and a ring reset of
-                   4 cycles mid-frame and mid-traffic, both resets, frame at the
-                   third edge
-``reset_sweep``    Resets in each cycle of a configuration transfer between the     20 us
-                   clocks
-``start``          Random start state, then reset and traffic                       3 us
-``config_range``   ``TIMEOUT`` and then ``GRACE`` written as 0, 1, 32,767, 32,768,  9 us
-                   40,000 and 65,535, read back, a slot opened for each, release
-                   and correction checked one time base step before and at the
-                   held value, with late, duplicate and dropped contributions
-================== ================================================================ ==========
+========================== ============================================================== ==========
+Run                        Covers                                                         Simulated
+========================== ============================================================== ==========
+``workload``               4,000 packets, two contributors a round, a packet every 4      16 us
+                           cycles, every result checked. Prints both rate figures.
+``duplicates``             Every decision row, duplicates in flight, invalid slots and    81 us
+                           contributors, rounds across the wrap, all counts 1 to 56,
+                           every sum near a rounding step (section 7.2)
+``framing,dropped_stream`` Short, long and gapped packets, no trace, ``in_ready`` low 4   4 us
+                           cycles after a gapped packet. Then 150 two-beat packets back
+                           to back behind a full slot, whose first result beat must come
+                           within 22 cycles of the first beat of the packet that filled
+                           it (18 at an idle port)
+``deadline``               Expiry, grace, correction headers, late drop, next round in    42 us
+                           grace, nine expiries for eight correction slots, time base
+                           wrap, a deadline among steady openings (section 7.3)
+``backpressure``           ``out_ready`` low for 400 cycles and more with late            12 us
+                           contributions to ready and draining slots, round robin order
+``races``                  Expiry, grace end and a first beat swept cycle by cycle across 73 us
+                           the deadline, the grace end and a grant
+``ring``                   Every register, hop counts, done and error bits, lone command  5 us
+                           words, counters after traffic
+``bist``                   BIST through the ring, stopped engine, core reset, traffic     5 us
+                           after
+``reset_core,reset_ring``  Core reset of 4 cycles with slots in every state, first access 8 us
+                           after it, then a fresh start of both domains and a ring reset
+                           of 4 cycles mid-frame and mid-traffic, both resets, frame at
+                           the third edge
+``reset_sweep``            Resets in each cycle of a configuration transfer between the   20 us
+                           clocks
+``start``                  Random start state, then reset and traffic                     3 us
+``config_range``           ``TIMEOUT`` and then ``GRACE`` written as 0, 1, 32,767,        9 us
+                           32,768, 40,000 and 65,535, read back, a slot opened for each,
+                           release and correction checked one time base step before and
+                           at the held value, with late, duplicate and dropped
+                           contributions
+========================== ============================================================== ==========
 
-From release 1.3 the two reset runs share one run, so that ``config_range``
-fits in the tool's twelve runs. Between them the testbench waits for every
-expected result and resets both domains as at power-up.
-``dropped_stream`` shares the run of ``framing`` in the same way.
+A run named by two tests runs them one after the other. Between them the
+testbench waits for every expected result and resets both domains as at
+power-up, so the bench keeps to the tool's twelve runs.
+The restart does not clear the ledger mode or the queues of first-beat
+and first-result cycles. ``dropped_stream`` clears the queues itself, and no
+run chains a test in ledger mode ahead of another test, so neither is
+exercised, but a new pairing could carry them over.
 
 7.2 Averages near a rounding step
 ---------------------------------

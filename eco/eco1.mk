@@ -1,8 +1,9 @@
 # ============================================================================
 # eco1.mk : ECO 1, TIMEOUT and GRACE held to their range, on release 1.2
 # ============================================================================
-# Included by the top Makefile. The frozen design's sources stay as they
-# are; eco1_src patches a copy (eco/eco1/*.patch), and every later stage
+# The sources now hold the ECO's patches, so this file and the scripts and
+# patches under eco/ run at commit be0bc51, whose Makefile includes it.
+# There eco1_src patches a copy (eco/eco1/*.patch), and every later stage
 # works on that copy and on release 1.2's final database (build/flow).
 
 ECO1_BUILD   ?= build/eco1
