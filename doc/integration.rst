@@ -267,31 +267,25 @@ directly and must be held inactive during shift. For capture,
 is timed by the block's constraints, so the capture pulse is given at the
 shift period.
 
-9. ECO 1 and later changes
-==========================
+9. Changes after release 1.2
+============================
 
-Release 1.3 adds ECO 1 to release 1.2's layout. The core takes a
-``TIMEOUT`` or ``GRACE`` of 0 as 1 and one above 32,767 as 32,767, while the
-ring registers read back the value written (interface specification,
-section 8.2). Ports, pins, pin order, outline and power grid are those
-of release 1.2, and so are the clock tree's cells and places. The tree
-has lost the two sinks below, and one of its leaf nets was routed again.
-On the ECO's final database the own clock tree check found ``clk`` on
-14,549 registers, with the least and most arrivals of section 5, a median
-and a port mean 0.1 ps earlier at the slow corner (396.8 ps) and the port
-registers within 24.6 ps and 8.6 ps of their mean (``runs/eco1.rst``,
-section 7). The ``ring_clk`` figures are unchanged. The ECO's views are written by
-``make eco1`` into ``build/eco1/flow`` under the same names as the
-block's, and pass ``make check_views`` on that folder.
+Release 1.3 is a new layout (``layout_r13``) of RTL and constraints with
+three changes. The core takes a ``TIMEOUT`` or ``GRACE`` of 0 as 1 and one
+above 32,767 as 32,767, while the ring registers read back the value
+written (interface specification, section 8.2). A stream of badly framed
+packets no longer holds a release back (interface specification, section
+5.2). The macros' hold checks carry the 10% derate of their typical-only
+views (plan, section 4), as their setup checks did. Outline, pins, pin order and
+the power grid's drawing are those of release 1.2, while every cell, the
+clock tree and the wires are new, so a top level must take every view of
+this release afresh.
 
 The clamp holds bit 15 of both copies at 0, so synthesis drops the two
-registers of that bit. In the ECO their loads read a tie cell, and scan
-chain 2 closes over them, so it holds 2,077 flip-flops from release 1.3.
-Its inversion is unchanged, since it loses two. Every other chain is as
-in section 8.
+registers of that bit, and the clock domain ``clk`` has two flip-flops
+fewer than in release 1.2.
 
-The block holds no spare cells, so ECO 1 adds cells on the base layers
-and is not a metal-only change: 82 cells were added beside their
-registers in sites that fill had held (``runs/eco1.rst``, section 3). A later change after the masks
-are made can only rewire the cells that exist, and the block has no
-spare gates for that. A change of function then needs new base layers.
+The block holds no spare cells. A change after the masks are made can
+only rewire the cells that exist, so a change of function needs new base
+layers, as ECO 1 did when it was made on release 1.2's layout
+(``runs/eco1.rst``).

@@ -5,9 +5,11 @@
 # extracted from its wires (5_3_eco.spef; the swaps change no wire) and
 # makes the few edits that its last misses need, each found by query:
 #   1. Clock leaf drivers whose latest clock pin slew at the slow corner is
-#      over clock_slew_slow take their next faster flavour (same layout).
+#      over clock_slew_slow take their next faster flavour (same layout),
+#      and those over clock_slew_move also move to their registers.
 #   2. Loads of a net whose slew at the slow corner is over
-#      data_slew_split take a buffer of their own at their centre.
+#      data_slew_split take a buffer of their own at their centre, or
+#      halfway to a lone load.
 #   3. A macro whose fast clock lead is under macro_fast_min loses the last
 #      delay chain stage before its clock buffer, where the slow lead then
 #      stays under macro_slow_max.
@@ -29,6 +31,10 @@ report_stage 5_4_patch_before
 # 60.097 ps at TT and 64.13 ps here, a ratio of 0.937, so 63.0 ps here
 # stands for 59 ps at TT.
 set clock_slew_slow 63.0
+# A faster flavour took one pin of layout_r11 from 64.1 to under 63 ps. On
+# layout_r13 three egress leaves stood 56 um from their registers, with
+# pins up to 87 ps, which only a shorter wire can mend.
+set clock_slew_move 68.0
 # sign-off's data slew limit is 320 ps at SS; loads over 290 ps are split off.
 set data_slew_split 290.0
 set macro_fast_min  42.0
@@ -62,6 +68,58 @@ proc clock_slew_swaps {limit} {
   return $swapped
 }
 
+# A leaf whose pins are far over the limit moves to its registers' centre
+# with its dummy loads, as the clock round's far leaves do. Returns
+# {inst x y} triples; eco_edit legalises the moved cells and reroutes
+# their nets.
+proc clock_leaf_moves {limit} {
+  set nets {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  set moves {}
+  dict for {name net} $nets {
+    set driver    ""
+    set registers {}
+    set dummies   {}
+    set other     0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm isInputSignal]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend registers $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+          lappend dummies $inst
+        } else {
+          set other 1
+        }
+      }
+    }
+    if {$driver eq "" || $other || [$driver isFixed]} {
+      puts "clock leaf: $name kept, its driver does not drive registers alone"
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+      lassign [$register getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set cx [expr {$sum_x / [llength $registers]}]
+    set cy [expr {$sum_y / [llength $registers]}]
+    lassign [$driver getLocation] dx dy
+    puts [format "clock leaf: %s moves %.1f um to its %d registers with %d dummy loads" [$driver getName] \
+      [expr {(abs($cx - $dx) + abs($cy - $dy)) / 1000.0}] [llength $registers] [llength $dummies]]
+    foreach inst [concat [list $driver] $dummies] { lappend moves [list $inst $cx $cy] }
+  }
+  return $moves
+}
+
 # ----------------------------------------------------------------------------
 # 2. Data pin slew
 # ----------------------------------------------------------------------------
@@ -92,14 +150,25 @@ proc slow_load_groups {split} {
       incr sx $x
       incr sy $y
     }
-    set count [llength $loads]
-    lappend result [list $name $loads [expr {$sx / $count}] [expr {$sy / $count}]]
+    set count  [llength $loads]
+    set x      [expr {$sx / $count}]
+    set y      [expr {$sy / $count}]
+    set driver [driver_of $net]
+    if {$count == 1 && $driver ne ""} {
+      # A buffer beside a lone load would see the same long wire at its
+      # input, so it goes halfway between the driver and the load.
+      lassign [$driver getLocation] dx dy
+      set x [expr {($x + $dx) / 2}]
+      set y [expr {($y + $dy) / 2}]
+    }
+    lappend result [list $name $loads $x $y]
   }
   return $result
 }
 
-# Each group's loads move to a new net driven by a buffer at their centre,
-# whose input joins the old net; eco_edit legalises it.
+# Each group's loads move to a new net driven by a buffer at their centre
+# (halfway to a lone load), whose input joins the old net; eco_edit
+# legalises it.
 proc split_slow_loads {groups} {
   global block db
   set index 0
@@ -190,11 +259,12 @@ proc violation_nets {report} {
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
+set leaf_moves [clock_leaf_moves $clock_slew_move]
 set swaps    [clock_slew_swaps $clock_slew_slow]
 set groups   [slow_load_groups $data_slew_split]
 set removals [macro_stage_removals $macro_fast_min $macro_slow_max]
 set reroutes [violation_nets $::env(FLOW_PATCH_DRC)]
-puts "eco patch: $swaps clock drivers faster, [llength $groups] nets split, [llength $removals] chain stages removed, [llength $reroutes] nets to route again"
+puts "eco patch: $swaps clock drivers faster, [llength $leaf_moves] clock cells moved, [llength $groups] nets split, [llength $removals] chain stages removed, [llength $reroutes] nets to route again"
 
 # The router keeps an M6 line end too close to the die edge at the notch
 # wall (layout_r11, net17405 in both the full route and a held reroute),
@@ -211,8 +281,12 @@ foreach layer {M5 M6 M7} {
     -layer $layer -adjustment 1.0
 }
 
-if {[llength $groups] || [llength $removals] || [llength $reroutes]} {
+if {[llength $leaf_moves] || [llength $groups] || [llength $removals] || [llength $reroutes]} {
   eco_edit patch {
+    foreach move $leaf_moves {
+      lassign $move inst x y
+      $inst setLocation $x $y
+    }
     split_slow_loads $groups
     foreach iterm $removals { remove_chain_stage $iterm }
     foreach name $reroutes { lappend balance_touched $name }

@@ -1,0 +1,157 @@
+===========
+layout_r13
+===========
+
+``layout_r13`` is the layout of release 1.3. It is built from an empty
+build folder with the flow scripts of ``layout_r12`` from RTL and
+constraints that differ from release 1.2's in three ways:
+
+* The core holds ``TIMEOUT`` and ``GRACE`` to 1 to 32,767 (interface
+  specification, section 8.2). This is ECO 1's change, made on release
+  1.2's database at commit be0bc51 (``runs/eco1.rst``) and now part of the
+  RTL, the specification, the reference model and the testbench.
+* A bank pair's release read waits only for a bank write that takes place
+  (plan, section 7.1). It waited for every edge three after a beat read,
+  whether or not the beat's packet committed.
+* Both macros' hold checks are derated by 10%, as their setup checks were
+  (plan, section 4). The constraints set only ``-late 1.10 -cell_check``,
+  which OpenSTA applies to setup checks alone.
+
+1. A stream of dropped packets held every release back
+======================================================
+
+In ``accumulate_slice`` the release read of a pair was accepted only when
+neither a beat read nor ``read_delay_3`` was high, so the pair stayed
+reserved for a write three edges after every beat read. ``ingress``
+processes beat 0 of a two-beat packet, whose framing error shows only on
+beat 1, so a back-to-back stream of such packets reads pair 0 every second
+cycle, and the reserved edges fill every other cycle. The release read of
+pair 0 then never found a free edge until the stream ended.
+
+``release_accept`` is now gated by ``beat_write``, the write that really
+takes place. Pairs 1 to 3 take ``beat_write`` from a register of the slot
+tracker and pair 0 from the commit, which is two gates behind port and
+decision registers, so the change adds no long path. The assertion that a
+write comes three edges after its read stays.
+
+The bench's new test ``dropped_stream`` (run ``framing,dropped_stream``)
+sends slot 10's two contributions with ``CONTRIBUTORS`` at 2 and then 150
+two-beat badly framed packets back to back, and requires slot 10's first
+result beat within 22 cycles of the first beat of the packet that filled
+it. On the RTL before the change, built alone in a scratch folder, it
+failed:
+
+.. code-block:: text
+
+   error: at clk cycle 3254 (3255.1 ns): slot 10's first result beat came 311 cycles after it was filled, bound 22
+   BENCH FAIL
+
+The other eleven runs passed there. On the changed RTL the first result
+beat came 20 cycles after the filling packet's first beat with the stream
+running, and 18 at an idle port. The function run of the changed RTL
+(``build/signoff/function_r13``, commit 200a420) gave
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  coverage     3 of 3 items passed, 85 s
+   PASS  mutants      2 of 2 items passed, 402 s
+
+with 98.97% of lines, 98.61% of branches, and 93.3% and 80% of mutants.
+
+2. Macro hold checks
+====================
+
+``constraints/common.sdc`` now sets ``set_timing_derate -early 1.10
+-cell_check`` on both macros beside the late one. Each bank and register
+file input is then held to 55 ps of library hold and 8 ps of uncertainty
+at both corners, where it was held to 50 ps. The flow's hold repair reads
+the same constraints, so the new layout repairs hold against the derated
+checks from placement on.
+
+3. Flow from an empty build folder
+==================================
+
+A fresh clone of commit 39e7c77 was given an empty build folder and
+``make views`` ran on it, at the thread counts that ``flow/flow.mk`` pins.
+Synthesis gave 74,133 cells. The stages' figures are those of their
+reports (``3_place.txt`` to ``5_3_eco.txt``). Setup is the functional view at the slow corner, hold
+the worst of both corners, with ideal clocks before the tree and
+extracted parasitics from the detailed route on.
+
+======================= ========== ========== ============ ========= ===========
+Stage                   Setup WNS  Hold WNS   Cell area    Time      Peak memory
+======================= ========== ========== ============ ========= ===========
+Synthesis               --         --         --           2.6 min   0.7 GB
+Placed                  +2.2 ps    -15.2 ps   11,892.5 um2 9.3 min   1.9 GB
+Clock tree              -12.5 ps   -1.3 ps    12,759.9 um2 11.0 min  2.1 GB
+Clock balanced (GR)     -138.7 ps  -19.1 ps   12,776.9 um2 14.8 min  2.9 GB
+Global route repair     +21.8 ps   -12.8 ps   12,887.9 um2 5.3 min   2.5 GB
+Detailed route          -46.5 ps   -42.8 ps   12,887.9 um2 85.6 min  39.0 GB
+ECO clock round         -67.6 ps   -21.6 ps   12,876.1 um2 42.2 min  39.5 GB
+ECO repair round        +8.9 ps    +2.1 ps    12,896.9 um2 82.2 min  39.2 GB
+Flavour swaps           --         --         --           5.7 min   3.0 GB
+======================= ========== ========== ============ ========= ===========
+
+Global routing ended with no overflow. Detailed routing ended with no
+violation after its stubborn tiles passes, 21 minutes longer than
+``layout_r12``'s. The ECO's clock round set a target of 397.1 ps slow and
+210.3 ps fast and changed 169 of 495 branch chains. The repair round
+inserted 272 hold buffers and repaired 43 setup endpoints on the clock
+round's extraction, and its full route from the guides left one M6
+spacing fault at the notch wall (net10949). The flavour swaps changed 35
+cells and no wire.
+
+Against ``layout_r12`` at the same stages, setup after global route repair
+is about equal (+21.8 against +20.7 ps), while hold is better after the
+tree and global route (-12.8 against -60.3 ps), since the flow now repairs
+hold to the derated macro checks from placement on. The ECO's routed
+database has setup +8.9 ps and hold +10.8 ps slow and +2.1 ps fast on the
+flow's own timing.
+
+4. Patch stage
+==============
+
+The patch stage's query on the ECO's extraction found three kinds of
+item:
+
+.. code-block:: text
+
+   clock slew: clkbuf_2_3__f_u_egress.entries\[1\].entry_clock_clone_1 BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   clock slew: clkbuf_2_3__f_u_egress.entries\[2\].entry_clock_clone_1 BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   clock slew: clkbuf_2_3__f_u_egress.entries\[3\].entry_clock_clone_1 BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   eco patch: 1 violations in 5_3_eco_repair_drc.rpt, 1 signal nets named
+   eco patch: 3 clock drivers faster, 5 nets split, 0 chain stages removed, 1 nets to route again
+   slew split: 1 loads of net10469 to eco_patch_slew_buffer_0 at 116.802 56.43 um
+   slew split: 6 loads of net17243 to eco_patch_slew_buffer_1 at 144.576 46.71 um
+   slew split: 40 loads of net8678 to eco_patch_slew_buffer_2 at 273.276 92.407 um
+   slew split: 4 loads of net17330 to eco_patch_slew_buffer_3 at 254.866 45.832 um
+   slew split: 1 loads of lane_sums\[132\] to eco_patch_slew_buffer_4 at 164.376 56.16 um
+
+29 clock pins of three egress leaves read 63.4 to 87.2 ps of slew at the
+slow corner. The clock round had found the leaves far from their
+registers (55.9 and 57.3 um for entries 2 and 3) but kept them, because
+their branches' chains changed in the same round. A faster flavour took
+one pin of ``layout_r11`` from 64.1 ps under the limit, but cannot mend
+a pin 24 ps over it.
+
+The held route then failed in its second round after 30 minutes:
+
+.. code-block:: text
+
+   eco patch route: fault Corner Spacing on M2 at 269.5100 92.7360, net:net8678 net:_041671_
+   eco patch route: 881 checker markers around the rerouted nets, 9 beside them
+   eco patch route: round 2 routes 11 nets with 9 blockages
+   Error: eco_route_patch.tcl, 178 eco patch route: 2 violations left in round 2, see 5_3_eco_patch_drc.rpt
+
+Both violations are the scratch router's own, against an obstruction:
+net8678 on M2 at (269.48, 92.70) um, beside the first round's fault and
+so against its blockage, and the new net ``eco_patch_slew_net_0`` on M2
+at (117.16, 56.57) um, at the pin of the new buffer, which stands where
+fill stood. The stage's route loop was the one of ``layout_r12``, older
+than ECO 1's (``runs/eco1.rst``), which met the same two cases: it drops
+a blockage that the router hits, routes again a held net over a new pin,
+routes only the faulted nets after the first round, and checks in tiles.
+The one check box of the old loop, around nets at both ends of the die,
+took 33 GB.

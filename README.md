@@ -48,6 +48,32 @@ the macros' typical-only views and is an estimate.
 
 ## Status
 
+The sources now differ from release 1.2's in three ways, and the design
+they describe is **not signed off**:
+
+- the core holds `TIMEOUT` and `GRACE` to 1 to 32,767 (ECO 1's change,
+  interface specification, section 8.2),
+- a bank pair's release read waits only for a bank write that takes
+  place, so a stream of badly framed packets no longer holds a release
+  back (bench run `framing,dropped_stream`, which fails on the RTL before
+  the change),
+- both macros' hold checks carry the 10% derate that their setup checks
+  had (plan, section 4), which the constraints had left out.
+
+Their layout, `layout_r13`, was built from an empty build folder through
+the ECO's routed database (`runs/layout_r13.rst`): no global route
+overflow, no router fault after detailed routing, and setup +8.9 ps and
+hold +2.1 ps on the flow's own timing of the ECO's routed database. Its
+patch stage failed in its held route, and it found 29 clock pins of three
+far egress leaves up to 87.2 ps of slew at the slow corner, which a
+faster flavour cannot mend. The patch stage now moves such leaves to
+their registers and uses ECO 1's route loop. No sign-off run of
+`layout_r13` has passed yet, so its table figures are not given here.
+The function checks of the new RTL pass (`build/signoff/function_r13`):
+coverage 98.97% of lines and 98.61% of branches, mutants 93.3% and 80%.
+
+The table above and the paragraphs below are of release 1.2's design.
+
 The block's configuration now holds the power grid, ports, pins, pin
 order and outline to the floorplan database, which the sign-off command
 compares on M8, M9, V7 and V8 (`[frozen]`), while the project's own check
@@ -118,68 +144,27 @@ area over the core.
 
 ## ECO 1
 
-ECO 1 is the first change asked for after hand-off: from release 1.3 the
-core takes a `TIMEOUT` or `GRACE` of 0 as 1 and one above 32,767 as 32,767
-(interface specification, section 8.2), since the core compares deadlines
-as signed 16-bit differences. It is made on release 1.2's signed-off
-database, while the frozen design's RTL, testbench, model and scripts
-stay as they are and `make` still rebuilds release 1.2. The RTL,
-specification, model, testbench and document changes are patches in
-`eco/eco1/`, and `make eco1` builds the ECO from release 1.2's final
-database in `build/eco1/flow` (`runs/eco1.rst`):
-
-1. `eco1_src` and `eco1_synth` patch a copy of the sources and
-   synthesise it with the frozen settings.
-2. `eco1_cones` simulates both synthesised netlists and finds the 30
-   copy registers whose next state changed and the two bit 15 registers
-   that the clamp holds at 0, and stops on any other change.
-3. `eco1_edit` copies the new cones (80 cells) into the database beside
-   their registers with every other cell locked, ties the removed
-   registers' loads, closes scan chain 2 over them and sweeps the old
-   cones.
-4. `eco1_route` routes the changed nets with every other wire held, as the
-   patch stage does, in six rounds.
-5. `eco1_final` and `eco1_views` write the final database, GDS, netlist,
-   SPEF and views with the block's own scripts.
-
-The ECO adds cells on the base layers, so it is not a metal-only change
-(`doc/integration.rst`, section 9). Its configuration
-`signoff/sussexite_agg_eco1.toml` takes the block's locked limits and power
-file, and its `[frozen]` table holds ports, pins, pin order, outline,
-placement and clock tree to release 1.2's final database, with the 66
-removed cells under `except`. `make signoff` now runs the block and then
-the ECO. CI runs the ECO's design and bench checks and its model tests on
-the patched copy (`make eco1_bench eco1_model_reference`).
-
-The ECO's figures beside release 1.2's come from the ECO's sign-off run
-and own checks on its final database (scripts of commit 2fd7750,
-`runs/eco1.rst`, section 7):
-
-| Figure | Release 1.2 | ECO 1 |
-|---|---|---|
-| Setup at SS, func and mbist | +3.0 ps | +2.5 ps |
-| Hold at FF, SS, TT | +2.3, +6.0, +9.7 ps | +2.3, +6.0, +9.7 ps |
-| Clock tree (own check) | skew 59.4 / 41.0 ps, insertion 431.0 ps, macro lead 40.4 to 105.8 ps | the same, port registers 24.6 / 8.6 ps |
-| Power, static drop | 87.045 mW, 1.87% VDD, 1.52% VSS | 87.042 mW, 1.87% VDD, 1.52% VSS (`runs/ir_report_eco1.txt`) |
-| Router faults, DRC, LVS | 0, pass, pass | 0, pass, pass |
-| Coverage, mutants | 98.97% / 98.58%, 93.3% / 80% | 98.97% / 98.61%, 93.3% / 80%, and 9 of 9 clamp mutants |
-| Changes against release 1.2 | -- | 82 cells added, 66 removed, none moved, 281 nets rerouted |
-
-The ECO's sign-off run gave
-
-    SIGNOFF FAIL sussexite_agg_eco1 (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
-
-Its only miss is its own goal on rerouted nets: 281 against the 225
-estimated before the route, since the count also takes the nets that the
-edit deleted. It stands in `signoff/pending`, and the run again with it
-listed (`build/signoff/eco1_open`, commit 899f251) gave
+ECO 1, the first change asked for after hand-off, holds the core's
+`TIMEOUT` and `GRACE` to 1 to 32,767 (interface specification, section
+8.2). It was made on release 1.2's signed-off database at commit
+be0bc51, with the frozen sources unchanged and its RTL, specification,
+model and testbench changes as patches in `eco/eco1/` (`runs/eco1.rst`).
+Its sign-off there gave
 
     SIGNOFF OPEN sussexite_agg_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
 
-Every own check passed on the ECO's final database, among them scan shift with chain 2 at 2,077
-flip-flops. Release 1.2 stays the signed-off release. Release 1.3, a
-`make signoff` of the block and the ECO from an empty build folder and
-the release run of each configuration, has not been run.
+with its one miss, 281 rerouted nets against the 225 that its own goal
+estimated, since the count also takes the nets that the edit deleted.
+The ECO was never signed off.
+
+Release 1.3 carries the change in the RTL and is laid out anew
+(`layout_r13`), so the ECO's database is no longer built. Its scripts
+(`eco/eco1.mk`, `eco/*.sh`, `eco/netlist_cones.py`, `eco/flow/`), its
+patches and its configuration (`eco/eco1/sussexite_agg_eco1.toml`) stay in
+the tree outside the build and CI, and run at commit be0bc51, whose
+`make eco1` builds it on release 1.2's database and `make eco1_signoff`
+runs its sign-off. Its nine hand mutants of the clamp now run on the RTL
+(`tests/clamp_mutants/`, `make clamp_mutants`).
 
 ## Documents
 
@@ -206,29 +191,20 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off tool's design, bench, coverage and mutant checks, the
-reference model's tests, the design and bench checks and the model tests
-of ECO 1's patched copy, the flow through placement, the early sign-off
-run on the placed database, and the floorplan check with its bad case. A dry run
-on a fresh clone of commit 596bb48 with an empty HOME passed in 21 min 0 s,
-on an otherwise idle machine; one of commit 268395d passed in 63 min 40 s
-at low priority beside a 14-thread detailed route, one of commit
-90bd0b6 in 22 min 50 s on an idle machine, one of commit e87ff7e in
-14 min 57 s at low priority beside the synthesis and placement of
-`layout_r11`, one of commit 0f4d9ba in 15 min 45 s on an otherwise
-idle machine, one of commit aef4e31 (release 1.1's records) in
-13 min 35 s on an otherwise idle machine, one of commit b79d05e in
-12 min 8 s at low priority beside the patch stage and final of release
-1.2's rebuild, one of commit 9cc10d7 (release 1.2's records) in
-11 min 42 s on an otherwise idle machine, and one of commit 2dd4dc8
-(with ECO 1's checks) in 22 min 2 s at low priority beside the ECO's
-sign-off run and round limit case.
+reference model's tests, the flow through placement, the early sign-off
+run on the placed database, and the floorplan check with its bad case. The
+latest dry run, on a fresh clone of commit f9e374e with an empty HOME,
+passed in 20 min 40 s at low priority on seven cores beside the global
+route of `layout_r13`. Earlier dry runs took from 11 min 42 s on an idle
+machine to 63 min 40 s beside a 14-thread detailed route.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
 design and on their bad inputs, and `make signoff` rebuilds every result
 from a clean checkout (synthesis, floorplan, placement, clock tree, global
-and detailed routing, the ECO stage and the GDS), then runs the full
-sign-off and the own checks. The flow stages are rerun when the content of
+and detailed routing, the ECO stage, the patch stage, the GDS and the
+views), then runs the full sign-off, the own checks and view checks with
+their bad cases, and the clamp mutants. The flow stages are rerun when the content of
 an input changes, and each saves its database under `build/flow/`.
 The flow repeats exactly at a fixed thread count, so each stage has its
 own: synthesis to the clock tree at `FLOW_THREADS` (8), global route at
@@ -269,7 +245,6 @@ CHECK_SPEF_SLOW=build/flow/5_1_clock_slow.spef
 CHECK_SPEF_FAST=build/flow/5_1_clock_fast.spef`).
 `make views` writes the abstract and timing models, and `make check_views`
 checks them as a top level reads them (`runs/views_r2.rst`).
-`make eco1` builds ECO 1 from the block's final database, `make
-eco1_signoff` runs its sign-off and own checks, and
-`make eco1_route_rounds_bad_case` shows the held route's round limit on
-a bad input (`runs/eco1.rst`).
+`make clamp_mutants` runs the bench's `config_range` test against nine
+hand mutants of the `TIMEOUT` and `GRACE` clamp, and passes when the
+unmutated RTL passes and every mutant fails.
