@@ -80,9 +80,11 @@ proc notch_wall_guides {names} {
 # blockage on its layer for the next round's scratch route, for up to six
 # rounds. The blockages exist only in the scratch session.
 set check_tile 40.0
+set check_script [expr {[info exists ::env(FLOW_ROUTE_CHECK)] ? $::env(FLOW_ROUTE_CHECK) : \
+                          "$project_dir/flow/held_route_check_tiles.tcl"}]
 
 proc route_faults {names report} {
-  global check_tile
+  global check_tile check_script
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set step  [expr {int($check_tile * $dbu)}]
@@ -114,8 +116,8 @@ proc route_faults {names report} {
   write_db $database
   file delete $report
   if {[catch {
-    exec env FLOW_CHECK_DB=$database FLOW_CHECK_BOXES=$boxes FLOW_CHECK_REPORT=$report \
-      openroad -exit -no_init -threads $::env(FLOW_THREADS) $::project_dir/flow/held_route_check_tiles.tcl \
+    exec env FLOW_CHECK_DB=$database FLOW_CHECK_BOXES=$boxes FLOW_CHECK_REPORT=$report FLOW_CHECK_NETS=$names \
+      openroad -exit -no_init -threads $::env(FLOW_THREADS) $check_script \
       > [file rootname $report].log 2>@1
   } message] || ![file exists $report]} {
     error "eco patch route: the router check failed ($message), see [file rootname $report].log"

@@ -119,7 +119,7 @@ PATCH_DRC ?= $(FLOW_BUILD)/$(if $(filter eco_fix,$(ECO_STEPS)),5_3_eco_fix_drc.r
 patch: eco
 	$(RUN_STAGE) $(FLOW_BUILD)/patch.hash $(FLOW_BUILD)/5_4_patch.odb \
 	  $(FLOW_BUILD)/eco.hash flow/setup.tcl flow/report.tcl flow/clock_balance.tcl flow/extract.tcl \
-	  flow/eco_common.tcl flow/held_route.tcl flow/held_route_scratch.tcl flow/held_route_check.tcl \
+	  flow/eco_common.tcl flow/held_route.tcl flow/held_route_scratch.tcl flow/held_route_check_tiles.tcl \
 	  flow/eco_patch.tcl flow/eco_route_patch.tcl \
 	  $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ECO_THREADS) FLOW_PATCH_DRC=$(PATCH_DRC) NETLIST=$(NETLIST) \

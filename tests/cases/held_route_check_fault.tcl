@@ -1,11 +1,11 @@
 # ============================================================================
 # held_route_check_fault.tcl : router check that always finds one fault
 # ============================================================================
-# Stands in for eco/flow/held_route_check_tiles.tcl in the round limit's
+# Stands in for flow/held_route_check_tiles.tcl in the round limit's
 # bad case. It runs the same check, then adds a short on the first
 # rerouted net (FLOW_CHECK_NETS) at its first wire shape, so that every
 # round of the held route meets a fault that no blockage removes.
-source [file join [file dirname [info script]] .. .. eco flow held_route_check_tiles.tcl]
+source [file join [file dirname [info script]] .. .. flow held_route_check_tiles.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
