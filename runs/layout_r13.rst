@@ -155,3 +155,65 @@ a blockage that the router hits, routes again a held net over a new pin,
 routes only the faulted nets after the first round, and checks in tiles.
 The one check box of the old loop, around nets at both ends of the die,
 took 33 GB.
+
+5. Sign-off run of the ECO's routed database
+============================================
+
+To see every item that the patch stage must close, the ECO's routed and
+swapped database (``5_3_eco.odb``) was copied, as it stands, to a folder
+of its own as the patch stage's output, written out by ``flow/final.tcl``
+and signed off there (run ``r13_eco_diag``, scripts of commit 39e7c77,
+whose testbench does not yet hold ``dropped_stream``):
+
+.. code-block:: text
+
+   signoff run signoff/sussexite_agg.toml -j 14 -D flow=build/diag_eco --out build/signoff/r13_eco_diag
+   SIGNOFF FAIL sussexite_agg (not signed off): 22 passed; failed: bench, coverage, mutants, routing, slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The bench, coverage and mutant checks failed only because that commit's
+testbench lacks the new test (``unknown test dropped_stream``), and
+``record`` because the excepted endpoints are 2,097 against release 1.2's
+2,109. The layout's own misses are these:
+
+.. code-block:: text
+
+   FAIL  routing      rules/Metal_Spacing/M6: 1 ... net10949 and obstruction
+   FAIL  slack        hold/func/SS: -0.003782 ns (at least 0), time_base[4] to time_base_registered[4]$_DFF_P_/D; 2 of 32430 endpoints miss
+                      (the same two endpoints in every mode; -1.4 ps at TT, -2.3 ps at FF)
+   FAIL  clocks       slew/func/TT: 83.636 ps (at most 60), u_egress.entries[3].entry_data[102]$_DFF_P_/CLK; 28 of 14979 pins over
+   FAIL  electrical   slew/func/SS: 7 pins over; worst _070620_/A1 0.354 ns (at most 0.32)
+                      slew/func/FF: 22 pins over; worst u_slice[2].u_pair.u_sums_gate.u_cell_clone_5/SE 0.3373 ns
+
+Setup passed at +8.9 ps in every mode, and DRC, LVS, equivalence, IR
+drop, power (86.227 mW), frozen, macros, crossings, port budgets and the
+clock tree's skew and port register items passed.
+
+The routing, clock slew and data slew items are the patch stage's. The
+hold miss is not: ``time_base_registered[2]`` and ``[4]`` hang on a leaf
+behind two balance chain stages, 51.6 ps after the mean clock arrival at
+the slow corner, to which the port budgets count, while their input path
+takes 55.6 ps. The flow's own timing of the same database reads +10.8 ps
+of hold at the slow corner, since with both corners loaded
+``at_mean_arrival`` names another reference register than sign-off does
+with one. The patch stage does not repair hold, and this miss stays open
+for a repair that holds the port paths to sign-off's reference.
+
+6. Second patch run
+===================
+
+With the changes of section 4 (commits ad28189 and f8d4dbc), ``make
+views`` started again from the ECO's database. The edit found:
+
+.. code-block:: text
+
+   clock leaf: clkbuf_2_3__f_u_egress.entries\[2\].entry_clock_clone_1 moves 57.3 um to its 11 registers with 0 dummy loads
+   clock leaf: clkbuf_2_3__f_u_egress.entries\[3\].entry_clock_clone_1 moves 55.9 um to its 11 registers with 0 dummy loads
+   eco patch: 3 clock drivers faster, 2 clock cells moved, 5 nets split, 0 chain stages removed, 1 nets to route again
+   slew split: 1 loads of net10469 to eco_patch_slew_buffer_0 at 172.449 55.89 um
+   slew split: 1 loads of lane_sums\[132\] to eco_patch_slew_buffer_4 at 134.19 56.16 um
+   eco patch: 15 nets to route, 0 without guides
+   eco patch route: 16 held nets over new pins routed again: ...
+   eco patch route: 1032 checker markers around the rerouted nets, 40 beside them
+   eco patch route: round 2 routes 16 nets with 40 blockages
+
+Its route was still in its second round when this record was written.

@@ -88,11 +88,24 @@ eco1, route attempt 1      ECO route --         --          --         0        
 eco1, route attempt 3      ECO route --         --          --         0          2     --           ``eco1.rst``
 eco1, route attempt 4      ECO route --         --          --         0          15    --           ``eco1.rst``
 eco1, route                ECO route +2.5 ps    0           +2.3 ps    0          0     12,997 um2   ``eco1.rst``
+layout_r13                 placed    +2.2 ps    0           -15.2 ps   --         --    11,893 um2   ``layout_r13.rst``
+layout_r13                 CTS       -12.5 ps   -33.0 ps    -1.3 ps    --         --    12,760 um2   ``layout_r13.rst``
+layout_r13, clock balanced GR        -138.7 ps  -1,206 ps   -19.1 ps   0          --    12,777 um2   ``layout_r13.rst``
+layout_r13, GR repair      GR        +21.8 ps   0           -12.8 ps   0          --    12,888 um2   ``layout_r13.rst``
+layout_r13, extracted      routed    -46.5 ps   -151.8 ps   -42.8 ps   0          0     12,888 um2   ``layout_r13.rst``
+layout_r13, ECO clock      ECO route -67.6 ps   -1,013 ps   -21.6 ps   0          152   12,876 um2   ``layout_r13.rst``
+layout_r13, ECO repair     ECO route +8.9 ps    0           +2.1 ps    0          1     12,897 um2   ``layout_r13.rst``
+layout_r13, ECO diag       sign-off  +8.9 ps    0           -3.8 ps    0          1     12,903 um2   ``layout_r13.rst``
+layout_r13, patch 1        patch     --         --          --         0          2     --           ``layout_r13.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 In the ECO 1 rows, the DRC column of attempt 4 counts the router check's
 faults beside the rerouted nets after its fourth round, since its router
 left none, and that of attempt 1 the router's faults when it was stopped.
+In the ``layout_r13`` rows, the ECO clock round's DRC column counts the
+faults of its incremental route, which the repair round's full route
+replaced, and the ECO diag row's hold is sign-off's, of the ECO's routed
+database before the patch stage.
 
 The first placement ran with ``test_mode`` free in the flow, so its repair
 spent effort on paths that exist only in test mode. The overflow of 191 is a

@@ -20,7 +20,8 @@ and the pins by group.
 ## Targets and results
 
 The table lists each target of the specification with the measured result
-and the run and commit that gave it. The sign-off run is of `layout_r12`'s
+and the run and commit that gave it, for release 1.2's design, which is
+signed off. The current sources are not (section Status). The sign-off run is of `layout_r12`'s
 final database, made by the scripts of commit c8586f9. Release 1.2's
 rebuild from an empty build folder and its release run at commit 393f04d
 gave the same figures (`runs/release_1_2.rst`). All timing rests on
@@ -62,17 +63,28 @@ they describe is **not signed off**:
 
 Their layout, `layout_r13`, was built from an empty build folder through
 the ECO's routed database (`runs/layout_r13.rst`): no global route
-overflow, no router fault after detailed routing, and setup +8.9 ps and
-hold +2.1 ps on the flow's own timing of the ECO's routed database. Its
-patch stage failed in its held route, and it found 29 clock pins of three
-far egress leaves up to 87.2 ps of slew at the slow corner, which a
-faster flavour cannot mend. The patch stage now moves such leaves to
-their registers and uses ECO 1's route loop. No sign-off run of
-`layout_r13` has passed yet, so its table figures are not given here.
-The function checks of the new RTL pass (`build/signoff/function_r13`):
-coverage 98.97% of lines and 98.61% of branches, mutants 93.3% and 80%.
+overflow, no router fault after detailed routing, and setup +8.9 ps on
+the ECO's routed database. Its patch stage failed in its held route. A
+sign-off run of the ECO's routed database as it stands (run
+`r13_eco_diag`) passed setup, DRC, LVS, equivalence, IR drop and power,
+and failed four layout items, now listed in `signoff/pending`:
 
-The table above and the paragraphs below are of release 1.2's design.
+| Item | Figure (run `r13_eco_diag`) | Cause | Work |
+|---|---|---|---|
+| Hold | -3.8 ps at SS, -1.4 at TT, -2.3 at FF, from `time_base[4]` and `[2]` | their port registers stand 51.6 ps after the mean clock arrival at SS | open; the patch stage repairs no hold |
+| Clock pin slew | 83.6 ps at TT (at most 60), 28 pins | three egress leaves 56 um from their registers | the patch stage now moves such leaves |
+| Data slew | 354 ps at SS (at most 320), 7 pins | long nets after the ECO's full route | the patch stage's buffers, a lone load's now halfway |
+| Router fault | 1, M6 at the notch wall | the ECO's full route | the patch stage reroutes it |
+
+The patch stage now uses ECO 1's round loop for its held route, and its
+second run was still routing when this was written. No sign-off run of
+`layout_r13`'s final database has been made, so the table above is not
+of it. The function checks of the new RTL pass
+(`build/signoff/function_r13`, commit 200a420): coverage 98.97% of
+lines and 98.61% of branches, mutants 93.3% and 80%.
+
+The table above and the paragraphs below are of release 1.2's design,
+whose sources are those of commit 393f04d.
 
 The block's configuration now holds the power grid, ports, pins, pin
 order and outline to the floorplan database, which the sign-off command
