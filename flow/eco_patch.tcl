@@ -15,15 +15,24 @@
 #      stays under macro_slow_max.
 #   4. Nets that the ECO's last detailed route left with a violation
 #      (FLOW_PATCH_DRC) lose their wires.
+#   5. Endpoints with less than hold_margin of hold slack get hold
+#      buffers.
 # eco_edit legalises the new cells and unroutes every net whose pins
 # changed; eco_route_patch.tcl routes those nets with every other wire held.
 source [file join [file dirname [info script]] eco_common.tcl]
-load_stage 5_3_eco
+
+# The port budgets count from the mean clock arrival, which the SDC
+# measures as it is read (at_mean_arrival), so the parasitics come first.
+# Read after the SDC, they left the reference register of layout_r13's
+# ECO database chosen from unextracted timing, and the flow read +12.9 ps
+# of hold from time_base[4] at the slow corner where sign-off read -3.8.
+read_db $build_dir/5_3_eco.odb
+read_spef -corner slow $build_dir/5_3_eco.spef
+read_spef -corner fast $build_dir/5_3_eco.spef
+design_settings
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db    [ord::get_db]
-read_spef -corner slow $build_dir/5_3_eco.spef
-read_spef -corner fast $build_dir/5_3_eco.spef
 report_stage 5_4_patch_before
 
 # sign-off judges clock pin slew at TT (at most 60 ps); the flow has the
@@ -39,6 +48,9 @@ set clock_slew_move 68.0
 set data_slew_split 290.0
 set macro_fast_min  42.0
 set macro_slow_max  108.0
+# Sign-off read 1.3 ps less hold at FF than the flow at the port registers
+# of layout_r13, so the repair keeps 2 ps.
+set hold_margin     2.0
 
 # ----------------------------------------------------------------------------
 # 1. Clock pin slew
@@ -264,6 +276,8 @@ set swaps    [clock_slew_swaps $clock_slew_slow]
 set groups   [slow_load_groups $data_slew_split]
 set removals [macro_stage_removals $macro_fast_min $macro_slow_max]
 set reroutes [violation_nets $::env(FLOW_PATCH_DRC)]
+set hold_slack [worst_slack -min]
+puts [format "eco patch: hold %.1f ps before the edits" $hold_slack]
 puts "eco patch: $swaps clock drivers faster, [llength $leaf_moves] clock cells moved, [llength $groups] nets split, [llength $removals] chain stages removed, [llength $reroutes] nets to route again"
 
 # The router keeps an M6 line end too close to the die edge at the notch
@@ -281,8 +295,12 @@ foreach layer {M5 M6 M7} {
     -layer $layer -adjustment 1.0
 }
 
-if {[llength $leaf_moves] || [llength $groups] || [llength $removals] || [llength $reroutes]} {
+if {[llength $leaf_moves] || [llength $groups] || [llength $removals] || [llength $reroutes] ||
+    $hold_slack < $hold_margin} {
   eco_edit patch {
+    if {$hold_slack < $hold_margin} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
     foreach move $leaf_moves {
       lassign $move inst x y
       $inst setLocation $x $y
