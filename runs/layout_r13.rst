@@ -192,11 +192,26 @@ The routing, clock slew and data slew items are the patch stage's. The
 hold miss is not: ``time_base_registered[2]`` and ``[4]`` hang on a leaf
 behind two balance chain stages, 51.6 ps after the mean clock arrival at
 the slow corner, to which the port budgets count, while their input path
-takes 55.6 ps. The flow's own timing of the same database reads +10.8 ps
-of hold at the slow corner, since with both corners loaded
-``at_mean_arrival`` names another reference register than sign-off does
-with one. The patch stage does not repair hold, and this miss stays open
-for a repair that holds the port paths to sign-off's reference.
+takes 55.6 ps. The flow's own timing of the same database read +10.8 ps
+of hold at the slow corner. Two sessions on the written-out database
+(``6_final.odb`` and ``.spef`` of the folder above, both corners loaded)
+found the cause. The SDC's ``at_mean_arrival`` picks the register nearest
+the mean clock arrival when the SDC is read, and the flow's sessions read
+the SDC before the parasitics:
+
+.. code-block:: text
+
+   SDC, then SPEF:  reference u_multiply_array.multiple[10]$_DFF_P_/CLK
+                    time_base_registered[4]$_DFF_P_/D  405.7  418.7   12.9 (MET)    slow
+                    time_base_registered[4]$_DFF_P_/D  246.3  253.4    7.0 (MET)    fast
+   SPEF, then SDC:  reference u_slice[2].u_pair.sums_register[432]$_DFF_P_/CLK
+                    time_base_registered[4]$_DFF_P_/D  405.7  401.9   -3.8 (VIOLATED) slow
+                    time_base_registered[4]$_DFF_P_/D  246.3  245.4   -1.0 (VIOLATED) fast
+
+So the ECO's repair round, which reads the SDC first too, could not see
+the two port paths' misses. The patch stage now reads the parasitics
+first and repairs hold to 2 ps (commit a82b3e5). The ECO rounds keep the
+old order, since a change there reruns them (two hours).
 
 6. Second patch run
 ===================
@@ -216,4 +231,12 @@ views`` started again from the ECO's database. The edit found:
    eco patch route: 1032 checker markers around the rerouted nets, 40 beside them
    eco patch route: round 2 routes 16 nets with 40 blockages
 
-Its route was still in its second round when this record was written.
+Its second round was stopped after 20 minutes, once the hold cause of
+section 5 was found, since a change to the patch edits reruns the stage.
+
+7. Third patch run
+==================
+
+``make views`` started again at commit a82b3e5 at 23:55, with the hold
+repair of section 5 added to the patch edits. It was still running when
+this record was written.

@@ -71,13 +71,13 @@ and failed four layout items, now listed in `signoff/pending`:
 
 | Item | Figure (run `r13_eco_diag`) | Cause | Work |
 |---|---|---|---|
-| Hold | -3.8 ps at SS, -1.4 at TT, -2.3 at FF, from `time_base[4]` and `[2]` | their port registers stand 51.6 ps after the mean clock arrival at SS | open; the patch stage repairs no hold |
+| Hold | -3.8 ps at SS, -1.4 at TT, -2.3 at FF, from `time_base[4]` and `[2]` | their port registers stand 51.6 ps after the mean clock arrival at SS, and the flow read the constraints before the parasitics, so its port budgets counted from another register and it saw +12.9 ps | the patch stage now reads the parasitics first and repairs hold to 2 ps |
 | Clock pin slew | 83.6 ps at TT (at most 60), 28 pins | three egress leaves 56 um from their registers | the patch stage now moves such leaves |
 | Data slew | 354 ps at SS (at most 320), 7 pins | long nets after the ECO's full route | the patch stage's buffers, a lone load's now halfway |
 | Router fault | 1, M6 at the notch wall | the ECO's full route | the patch stage reroutes it |
 
 The patch stage now uses ECO 1's round loop for its held route, and its
-second run was still routing when this was written. No sign-off run of
+third run (commit a82b3e5) was still running when this was written. No sign-off run of
 `layout_r13`'s final database has been made, so the table above is not
 of it. The function checks of the new RTL pass
 (`build/signoff/function_r13`, commit 200a420): coverage 98.97% of
