@@ -242,13 +242,19 @@ databases of the steps before them; `ECO_STEPS="eco_swap eco_swap_apply"`
 swaps flavours on the routed database alone, as in `layout_r10`.
 `FLOW_ECO_SKIP=1` passes the routed database through unchanged.
 The patch stage (`make patch`) follows the ECO: `eco_patch` makes the
-last edits on the ECO's extraction (a faster flavour for a clock leaf
-whose pin slew is near its limit, a buffer at the centre of a net's loads
-that are over 290 ps of slew, one macro chain stage less where a fast
-lead is under 42 ps, and the nets that the ECO route left with a
-violation), and `eco_route_patch` routes the nets that these edits
-unrouted in a scratch session in which every other routed net is held as
-fixed special wiring, then reads them back (`flow/held_route.tcl`). OpenROAD reads a stage's script as it runs
+last edits on the ECO's extraction, read before the constraints so that
+the port budgets count from sign-off's reference register (a faster
+flavour for a clock leaf whose pin slew is near its limit, and a move to
+its registers where it is far over, a buffer at the centre of a net's
+loads that are over 290 ps of slew or halfway to a lone one, one macro
+chain stage less where a fast lead is under 42 ps, hold repair to 2 ps,
+and the nets that the ECO route left with a violation), and
+`eco_route_patch` routes the nets that these edits unrouted in a scratch
+session in which every other routed net is held as fixed special wiring,
+then reads them back (`flow/held_route.tcl`). After each round the
+router's check runs over the rerouted wiring in 40 um tiles, and for up to
+six rounds its faults become blockages or send the held nets in them to
+be routed again. OpenROAD reads a stage's script as it runs
 it, so a script in `flow/` must not be edited while a stage uses it. The clock tree
 check reads the final database with the final SPEF by default, and the
 clock balance's database with its global route SPEF
