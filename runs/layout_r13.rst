@@ -238,5 +238,31 @@ section 5 was found, since a change to the patch edits reruns the stage.
 ==================
 
 ``make views`` started again at commit a82b3e5 at 23:55, with the hold
-repair of section 5 added to the patch edits. It was still running when
-this record was written.
+repair of section 5 added to the patch edits. Reading the parasitics
+first, the patch session saw sign-off's hold miss and repaired it:
+
+.. code-block:: text
+
+   eco patch: hold -3.8 ps before the edits
+   [INFO RSZ-0046] Found 2 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco patch: 19 nets to route, 0 without guides
+   eco patch route: 16 held nets over new pins routed again: ...
+   eco patch route: 1032 checker markers around the rerouted nets, 40 beside them
+   eco patch route: round 2 routes 16 nets with 40 blockages
+   eco patch route: 2 faults against blockages in round 2, 38 blockages kept
+   eco patch route: 995 checker markers around the rerouted nets, 3 beside them
+   eco patch route: round 3 routes 3 nets with 41 blockages
+   eco patch route: 994 checker markers around the rerouted nets, 2 beside them
+   eco patch route: held neighbours _041671_ routed again
+   eco patch route: round 4 routes 3 nets with 42 blockages
+   eco patch route: 992 checker markers around the rerouted nets, 0 beside them
+   eco patch route: 36 nets routed again in 4 rounds
+
+The held route closed in four rounds and 73 minutes at a peak of 13.2 GB,
+against 33 GB for one round of the old loop. Each round's scratch route
+took about 20 minutes. On the flow's own timing of the patched
+database (``5_4_patch.txt``) setup is +9.1 ps and hold +10.9 ps slow and
++0.5 ps fast, and every macro's lead lies from 41.4 ps fast to 104.2 ps
+slow. ``final`` then wrote the GDS (78 s), and a sign-off run of the final
+database started at commit ba58585 (run ``r13_patch3``).

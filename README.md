@@ -76,8 +76,11 @@ and failed four layout items, now listed in `signoff/pending`:
 | Data slew | 354 ps at SS (at most 320), 7 pins | long nets after the ECO's full route | the patch stage's buffers, a lone load's now halfway |
 | Router fault | 1, M6 at the notch wall | the ECO's full route | the patch stage reroutes it |
 
-The patch stage now uses ECO 1's round loop for its held route, and its
-third run (commit a82b3e5) was still running when this was written. No sign-off run of
+The patch stage now uses ECO 1's round loop for its held route. Its
+third run (commit a82b3e5) repaired the two hold misses with two buffers,
+moved two egress leaves, and routed its nets clean in four rounds, and
+`final` wrote the GDS. A sign-off run of that final database (run
+`r13_patch3`) was under way when this was written. No sign-off run of
 `layout_r13`'s final database has been made, so the table above is not
 of it. The function checks of the new RTL pass
 (`build/signoff/function_r13`, commit 200a420): coverage 98.97% of
