@@ -266,3 +266,39 @@ database (``5_4_patch.txt``) setup is +9.1 ps and hold +10.9 ps slow and
 +0.5 ps fast, and every macro's lead lies from 41.4 ps fast to 104.2 ps
 slow. ``final`` then wrote the GDS (78 s), and a sign-off run of the final
 database started at commit ba58585 (run ``r13_patch3``).
+
+8. Sign-off run of the final database
+=====================================
+
+.. code-block:: text
+
+   signoff run signoff/sussexite_agg.toml -j 14 --out build/signoff/r13_patch3
+   FAIL  electrical   19 of 20 items passed: pending/slew/*: nothing fails under the pending row ...: remove the row
+   FAIL  slack        72 of 73 items passed: pending/hold/*: nothing fails under the pending row ...: remove the row
+   FAIL  clocks       24 of 25 items passed: pending/slew/*: nothing fails under the pending row ...: remove the row
+   FAIL  routing      6 of 7 items passed: pending/rules/*: nothing fails under the pending row ...: remove the row
+   FAIL  record       18 of 19 items passed: excepted_endpoints: 2097, recorded as 2109 (within 0.02)
+   SIGNOFF FAIL sussexite_agg (not signed off): 25 passed; failed: routing, slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+All four layout misses of ``r13_eco_diag`` are closed, and the only
+failed items are the four pending rows, now removed, and ``record``,
+whose figures in ``runs/signoff.csv`` are release 1.2's. The run's
+figures: setup +9.1 ps and hold +0.5 ps (0.009129 and 0.0005 ns), power
+86.225 mW, cell area 12,904 um2, wire 947,060 um, 74,123 cells at
+sign-off's synthesis count. The bench, coverage and mutant checks passed
+with the new test.
+
+============== ================ ================
+Figure         ``r13_eco_diag`` ``r13_patch3``
+============== ================ ================
+Setup          +8.9 ps          +9.1 ps
+Hold           -3.8 ps          +0.5 ps
+Clock pin slew 83.6 ps at TT    within 60 ps
+Data slew      354 ps at SS     within 320 ps
+Router faults  1                0
+Power          86.227 mW        86.225 mW
+============== ================ ================
+
+Not run yet: a sign-off run with the empty pending list and
+``--record``, the release run, ``make own_checks``, the view checks and
+``make signoff`` as one command. The hold margin of +0.5 ps is thin.

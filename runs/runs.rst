@@ -98,6 +98,7 @@ layout_r13, ECO repair     ECO route +8.9 ps    0           +2.1 ps    0        
 layout_r13, ECO diag       sign-off  +8.9 ps    0           -3.8 ps    0          1     12,903 um2   ``layout_r13.rst``
 layout_r13, patch 1        patch     --         --          --         0          2     --           ``layout_r13.rst``
 layout_r13, patch 3        patch     +9.1 ps    0           +0.5 ps    0          0     12,898 um2   ``layout_r13.rst``
+layout_r13, sign-off       sign-off  +9.1 ps    0           +0.5 ps    0          0     12,904 um2   ``layout_r13.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 In the ECO 1 rows, the DRC column of attempt 4 counts the router check's

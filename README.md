@@ -61,30 +61,31 @@ they describe is **not signed off**:
 - both macros' hold checks carry the 10% derate that their setup checks
   had (plan, section 4), which the constraints had left out.
 
-Their layout, `layout_r13`, was built from an empty build folder through
-the ECO's routed database (`runs/layout_r13.rst`): no global route
-overflow, no router fault after detailed routing, and setup +8.9 ps on
-the ECO's routed database. Its patch stage failed in its held route. A
-sign-off run of the ECO's routed database as it stands (run
-`r13_eco_diag`) passed setup, DRC, LVS, equivalence, IR drop and power,
-and failed four layout items, now listed in `signoff/pending`:
+Their layout, `layout_r13`, was built from an empty build folder
+(`runs/layout_r13.rst`). A sign-off run of the ECO's routed database as
+it stood (run `r13_eco_diag`) failed four layout items: hold -3.8 ps at
+SS from `time_base[4]` and `[2]` (the flow had read its constraints
+before the parasitics, so its port budgets counted from another
+register), clock pin slew 83.6 ps at TT on 28 pins of three far egress
+leaves, data slew 354 ps on 7 pins, and one router fault at the notch.
+The patch stage now reads the parasitics first, repairs hold to 2 ps,
+moves far clock leaves, and routes with ECO 1's round loop. Its run at
+commit a82b3e5 closed in four route rounds, and the sign-off run of the
+final database (run `r13_patch3`, commit ba58585) gave
 
-| Item | Figure (run `r13_eco_diag`) | Cause | Work |
-|---|---|---|---|
-| Hold | -3.8 ps at SS, -1.4 at TT, -2.3 at FF, from `time_base[4]` and `[2]` | their port registers stand 51.6 ps after the mean clock arrival at SS, and the flow read the constraints before the parasitics, so its port budgets counted from another register and it saw +12.9 ps | the patch stage now reads the parasitics first and repairs hold to 2 ps |
-| Clock pin slew | 83.6 ps at TT (at most 60), 28 pins | three egress leaves 56 um from their registers | the patch stage now moves such leaves |
-| Data slew | 354 ps at SS (at most 320), 7 pins | long nets after the ECO's full route | the patch stage's buffers, a lone load's now halfway |
-| Router fault | 1, M6 at the notch wall | the ECO's full route | the patch stage reroutes it |
+    SIGNOFF FAIL sussexite_agg (not signed off): 25 passed; failed: routing, slack, clocks, electrical, record; not applicable: antenna, rebuilt, levels, faults
 
-The patch stage now uses ECO 1's round loop for its held route. Its
-third run (commit a82b3e5) repaired the two hold misses with two buffers,
-moved two egress leaves, and routed its nets clean in four rounds, and
-`final` wrote the GDS. A sign-off run of that final database (run
-`r13_patch3`) was under way when this was written. No sign-off run of
-`layout_r13`'s final database has been made, so the table above is not
-of it. The function checks of the new RTL pass
-(`build/signoff/function_r13`, commit 200a420): coverage 98.97% of
-lines and 98.61% of branches, mutants 93.3% and 80%.
+Every failed item of routing, slack, clocks and electrical was only the
+tool's demand to remove the pending row of a miss that no longer fails,
+and the rows are removed (`signoff/pending` is empty). `record` failed
+because `runs/signoff.csv` holds release 1.2's figures (2,109 excepted
+endpoints against 2,097). The run's figures are setup +9.1 ps and hold
++0.5 ps in every mode and corner, power 86.225 mW, cell area
+12,904 um2, and DRC, LVS, IR drop, equivalence, coverage and mutants
+passed. Not yet run on `layout_r13`: a sign-off run with the empty
+pending list and `--record`, the release run, the project's own checks
+and view checks, and `make signoff` as one command, so the design is
+not signed off and the table above is not of it.
 
 The table above and the paragraphs below are of release 1.2's design,
 whose sources are those of commit 393f04d.
