@@ -4,7 +4,9 @@
 # ============================================================================
 # Usage: run_stage.sh STAMP OUTPUT INPUT... -- COMMAND...
 # The stamp holds the SHA-256 of every input's content, so a build folder
-# that outlives a checkout is judged by content, never by file dates.
+# that outlives a checkout is judged by content, never by file dates. Each
+# input is named relative to the project's root (the folder that make runs
+# in), so a checkout laid at another path keeps the same stamps.
 set -euo pipefail
 
 stamp=$1
@@ -26,7 +28,7 @@ for input in "${inputs[@]}"; do
 done
 
 hash=$(for input in "${inputs[@]}"; do
-         printf '%s  %s\n' "$(sha256sum < "$input" | cut -d' ' -f1)" "$input"
+         printf '%s  %s\n' "$(sha256sum < "$input" | cut -d' ' -f1)" "${input#"$PWD"/}"
        done | sha256sum | cut -d' ' -f1)
 
 if [[ -f $output && -f $stamp && $(cat "$stamp") == "$hash" ]]; then
