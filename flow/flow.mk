@@ -19,7 +19,7 @@ RUN_STAGE      = scripts/run_stage.sh
 flow_steps_at  = env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(1) NETLIST=$(NETLIST) scripts/flow_steps.sh
 FLOW_STEPS     = $(call flow_steps_at,$(FLOW_THREADS))
 
-.PHONY: synth floorplan place cts global_route route eco patch final views check_floorplan check_floorplan_bad_case
+.PHONY: synth floorplan place cts global_route route eco patch patch_route_rounds_bad_case final views check_floorplan check_floorplan_bad_case
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -124,6 +124,26 @@ patch: eco
 	  $(SDC_FILES) -- \
 	  env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(ECO_THREADS) FLOW_PATCH_DRC=$(PATCH_DRC) NETLIST=$(NETLIST) \
 	  scripts/flow_steps.sh eco_patch eco_route_patch
+
+# Bad case of the held route's round limit: the patch stage's routed
+# database with one of the patch's nets unrouted is routed again with a
+# router check that finds a fault on that net after every route, and the
+# route must stop after its sixth round. It reads the patch stage's
+# database and stays outside make signoff and CI (about 40 minutes).
+PATCH_ROUNDS_CASE    = $(CURDIR)/build/patch_rounds_case
+PATCH_ROUNDS_NET    ?= eco_patch_slew_net_4
+PATCH_ROUNDS_THREADS ?= 4
+
+patch_route_rounds_bad_case: patch
+	@rm -rf $(PATCH_ROUNDS_CASE) && mkdir -p $(PATCH_ROUNDS_CASE)
+	CASE_DB=$(FLOW_BUILD)/5_4_patch.odb CASE_DIR=$(PATCH_ROUNDS_CASE) CASE_NET=$(PATCH_ROUNDS_NET) \
+	  openroad -exit -no_init flow/patch_rounds_case.tcl > $(PATCH_ROUNDS_CASE)/case.log 2>&1
+	! env FLOW_BUILD=$(PATCH_ROUNDS_CASE) FLOW_THREADS=$(PATCH_ROUNDS_THREADS) \
+	  FLOW_ROUTE_CHECK=$(CURDIR)/tests/cases/held_route_check_fault.tcl \
+	  scripts/flow_steps.sh eco_route_patch > $(PATCH_ROUNDS_CASE)/run.log 2>&1
+	grep -q 'eco patch route: faults left after round 6' $(PATCH_ROUNDS_CASE)/eco_route_patch.log
+	test $$(grep -c 'eco patch route: round [2-6] routes' $(PATCH_ROUNDS_CASE)/eco_route_patch.log) -eq 5
+	@echo "patch route: the round limit stopped the route after round 6"
 
 final: patch
 	$(RUN_STAGE) $(FLOW_BUILD)/final.hash $(FLOW_BUILD)/6_final.gds \

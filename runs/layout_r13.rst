@@ -299,6 +299,33 @@ Router faults  1                0
 Power          86.227 mW        86.225 mW
 ============== ================ ================
 
-Not run yet: a sign-off run with the empty pending list and
-``--record``, the release run, ``make own_checks``, the view checks and
-``make signoff`` as one command. The hold margin of +0.5 ps is thin.
+The hold margin of +0.5 ps is thin. The runs of section 10 follow.
+
+9. Round limit of the patch route
+=================================
+
+The patch stage's route loop stops with an error when faults remain after
+its sixth round. ``make patch_route_rounds_bad_case`` (``flow/flow.mk``,
+4 threads, commit of this record) showed it stop once: the patch stage's
+routed database with ``eco_patch_slew_net_4`` unrouted
+(``flow/patch_rounds_case.tcl``) was routed again by
+``flow/eco_route_patch.tcl`` with a router check that adds one short on
+the first rerouted net after every route
+(``tests/cases/held_route_check_fault.tcl``). Each round met that fault,
+and the route stopped after the sixth:
+
+.. code-block:: text
+
+   eco patch route: 1 nets to route: eco_patch_slew_net_4
+   eco patch route: 3 held nets over new pins routed again: _064085_, lane_sums\[132\], net17002
+   eco patch route: 336 checker markers around the rerouted nets, 4 beside them
+   eco patch route: round 2 routes 2 nets with 4 blockages
+   eco patch route: 333 checker markers around the rerouted nets, 1 beside them
+   eco patch route: round 3 routes 1 nets with 5 blockages
+   ...
+   eco patch route: round 6 routes 1 nets with 8 blockages
+   eco patch route: 333 checker markers around the rerouted nets, 1 beside them
+   Error: eco_route_patch.tcl, 366 eco patch route: faults left after round 6, see 5_3_eco_patch_check_6.rpt
+
+The case took 41.6 minutes at a peak of 11.1 GB. It stays outside
+``make signoff`` and CI for its time.
