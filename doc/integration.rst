@@ -16,10 +16,11 @@ The block is flat. It holds no partition of its own, so flat timing across
 a hierarchy has nothing to combine inside it, and the top level's flat
 timing reads the block's netlist and parasitics as one more level.
 
-The figures below come from the runs named at each. The clocks and IR
-are those of ``layout_r12``, the signed-off design
-(``runs/layout_r12.rst``, section 5). The macros have typical-only timing and power views, so every
-timing and IR figure that passes through a macro is an estimate.
+The figures below come from the runs named at each. The clocks, views
+and IR are those of ``layout_r13``, the design of release 1.3
+(``runs/layout_r13.rst``, section 10, and ``runs/release_1_3.rst``). The
+macros have typical-only timing and power views, so every timing and IR
+figure that passes through a macro is an estimate.
 
 2. Views
 ========
@@ -27,11 +28,11 @@ timing and IR figure that passes through a macro is an estimate.
 The views are written by ``make views`` and ``make final`` into the flow's
 build folder and are listed below. ``make check_views`` reads them as the
 top level would (``scripts/views.mk``). The views handed off now are
-those of run ``layout_r12``'s final database, the signed-off design, and
-every check on them passes (``runs/layout_r12.rst``, section 6): the
-abstract, the timing models within 2.0 ps of the block's own port timing
-at both corners (10 ps allowed), and the netlist and SPEF, which reproduce the flow's
-timing exactly.
+those of run ``layout_r13``'s final database, the design of release 1.3,
+and every check on them passes (``runs/release_1_3.rst``): the abstract,
+the timing models within 2.3 ps of the block's own port timing at both
+corners (10 ps allowed), and the netlist and SPEF, which reproduce the
+flow's timing exactly.
 
 =========================== ==================================== ======================================
 View                        File                                 Made by
@@ -57,14 +58,14 @@ session). The clock pins' slews in the table below are therefore part of
 the models. A top level whose clock pins see other slews must allow for
 it or write its own models.
 
-The following table lists the clock pins' slews of ``layout_r12``'s views
+The following table lists the clock pins' slews of ``layout_r13``'s views
 (late rise and fall, in ps).
 
 ============ ============= =============
 Clock pin    Slow corner   Fast corner
 ============ ============= =============
 ``clk``       19.1 / 19.1   9.7 / 9.3
-``ring_clk``  29.7 / 27.4   14.6 / 13.7
+``ring_clk``  29.5 / 27.3   14.5 / 13.6
 ============ ============= =============
 
 The models cover the functional mode only, and the top level
@@ -160,12 +161,12 @@ straps under the pad, at the pad's centre and 8 um either side
 The specification's static IR limit is 3% at 1.25 times the peak workload
 power. The block's share of it is the whole 3%, measured from its bumps to
 its cell rails, and the switch top level must add its own drop ahead of
-the bumps. In the sign-off run of ``layout_r12``'s final database (87.04
+the bumps. In the sign-off run of ``layout_r13``'s final database (86.23
 mW), scaled to 1.25 times the workload power, the block alone drops at
 most 2.33% on VDD, at the bitmap register file on the west edge, and
-1.89% on VSS, at the state register file (``runs/ir_report_r12.txt``,
-``runs/layout_r12.rst``, section 5). These figures are an estimate, since the macros'
-power comes from their typical-only views.
+1.89% on VSS, at the state register file (``runs/ir_report_r13.txt``, every
+row in ``runs/ir_rows_r13.txt``). These figures are an estimate, since the
+macros' power comes from their typical-only views.
 
 5. Clocks
 =========
@@ -173,25 +174,27 @@ power comes from their typical-only views.
 ``clk`` enters on the south edge at x = 128.172 um (M5) and ``ring_clk`` at
 x = 59.292 um (M5). The two clocks are asynchronous. The insertion delay
 from each clock pin to the block's registers is listed below, from the own
-clock tree check (``scripts/check_clock_tree.tcl``) on run ``layout_r12``'s
+clock tree check (``scripts/check_clock_tree.tcl``) on run ``layout_r13``'s
 final database (``6_final.odb``, after its routed ECO, flavour swaps and
-patch) with its extracted parasitics (``runs/layout_r12.rst``, section 5).
+patch) with its extracted parasitics, in the ``make signoff`` run of
+``runs/release_1_3.rst``.
 
 ============ ======= =========== ========== ========== ========= ================
 Clock        Corner  Registers   Least, ps  Median, ps Most, ps  Port mean, ps
 ============ ======= =========== ========== ========== ========= ================
-``clk``      slow    14,551      371.6      397.8      431.0     396.9
-``clk``      fast    14,551      199.3      211.5      240.3     212.3
-``ring_clk`` slow    433         142.0      158.5      163.1     147.9
-``ring_clk`` fast    433         70.0       79.4       82.9      75.0
+``clk``      slow    14,546      373.5      395.5      423.9     392.4
+``clk``      fast    14,546      199.9      210.6      229.5     210.4
+``ring_clk`` slow    433         144.4      158.2      162.6     146.8
+``ring_clk`` fast    433         71.8       79.4       82.0      73.7
 ============ ======= =========== ========== ========== ========= ================
 
 The port budgets count from the mean clock arrival of the registers on the
 block's ports (the last column), so the top level's tree must clock the
 block's clock pins earlier than the top's own registers on those ports by
 that mean at each corner, within the top's own skew budget. In
-``layout_r12`` the port registers sat within 24.7 ps (slow) and 8.7 ps
-(fast) of their mean, against the 50 and 25 ps that the plan allows.
+``layout_r13`` the port registers of ``clk`` sat within 28.9 ps (slow) and
+12.4 ps (fast) of their mean, against the 50 and 25 ps that the plan
+allows, and those of ``ring_clk`` within 2.7 and 2.3 ps.
 
 6. Port budgets
 ===============
@@ -251,24 +254,28 @@ lost. The top level writes 1 to ``BIST_CONTROL`` (address 0x03) and reads
 frame addressed to the block's node (interface specification, sections 8
 and 9). The passed bit (bit 2) gives the result and bits 4 to 13 name a
 failing macro. The March C- test of the ten macros takes about 650
-``clk`` cycles. In the simulation of ``layout_r2``'s final netlist the
-done bit was read 704 ns after the start frame, with ``BIST_STATUS`` at
-0x006. From the start the block takes no contribution and sends no
+``clk`` cycles. In the simulation of ``layout_r13``'s final netlist (own
+BIST check, ``runs/release_1_3.rst``) the done bit was read 704 ns after
+the start frame, with ``BIST_STATUS`` at 0x006. From the start the block takes no contribution and sends no
 result, so a core reset must follow before traffic.
 
 Scan has eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to
-6 are on ``clk`` and hold 2,078 or 2,079 flip-flops each, and chain 7 is
-on ``ring_clk`` and holds 429 (``layout_r2``). Each chain inverts. For
-shift the top level holds ``test_mode`` and ``scan_enable`` at 1 and runs
-both clocks at 10 ns, for 2,079 cycles to load or unload every chain.
+6 are on ``clk`` and hold 2,077 or 2,078 flip-flops each, and chain 7 is
+on ``ring_clk`` and holds 429 (``layout_r13``, ``scan_chains.tsv`` of the
+scan stitch). Every scan flip-flop's output inverts, so a chain with an
+odd number of flip-flops (chains 0, 3 and 7) inverts and the others do not
+(own scan shift check on the final netlist, ``runs/release_1_3.rst``). For
+shift the top level holds
+``test_mode`` and ``scan_enable`` at 1 and runs both clocks at 10 ns, for
+2,078 cycles to load or unload every chain.
 ``test_mode`` bypasses the reset synchronizers, so the reset pins act
 directly and must be held inactive during shift. For capture,
 ``scan_enable`` falls to 0 with ``test_mode`` still at 1. No capture mode
 is timed by the block's constraints, so the capture pulse is given at the
 shift period.
 
-9. Changes after release 1.2
-============================
+9. Changes from release 1.2
+===========================
 
 Release 1.3 is a new layout (``layout_r13``) of RTL and constraints with
 three changes. The core takes a ``TIMEOUT`` or ``GRACE`` of 0 as 1 and one

@@ -549,8 +549,10 @@ raises ``in_ready``.
 With ``test_mode`` high the reset synchronisers are bypassed, so the reset
 pins act directly, and ``scan_enable`` opens every clock gate. The block has
 eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are on
-``clk`` and chain 7 on ``ring_clk``. Each chain inverts, since the scan
-flip-flops have only an inverted output.
+``clk`` and chain 7 on ``ring_clk``. Every scan flip-flop inverts, since
+it has only an inverted output, so a chain with an odd number of
+flip-flops inverts from ``scan_in`` to ``scan_out`` and one with an even
+number does not. The integration notes give each chain's length.
 
 12. Revision status
 ===================

@@ -427,7 +427,8 @@ seven on ``clk`` and one on ``ring_clk``, balanced within a clock. Within a
 clock the flip-flops are taken one clock gate's branch at a time, in
 location order, so that only about thirty links cross from one branch to
 another and meet the skew between them. No chain ends on a synchronizer's first stage. ``SDFHx*`` has only an
-inverted output, so the chains invert. The scan ports stand in the RTL with
+inverted output, so a chain with an odd number of flip-flops inverts and
+one with an even number does not. The scan ports stand in the RTL with
 ``scan_out`` tied low.
 
 The BIST controller runs March C- on the eight banks and the two register
@@ -446,7 +447,8 @@ instances of the requirements, are below this, mainly because the multiply
 lanes and the accumulate slices are larger than estimated. The planned size of
 the block is therefore 73,600 cells at 16 lanes, and the outline is set from
 the measured area. The locked cells ceiling of 104,000 and its 1.5 times
-synthesis allowance hold this count.
+synthesis allowance hold this count. The RTL of release 1.3 synthesizes to 74,133 cells
+in the same flow (run ``layout_r13``), within 1% of the planned size.
 
 Each unit synthesized alone (Yosys ``synth -flatten``, then mapping to the
 RVT slow-corner library with no buffering) is listed below. The sum is larger

@@ -479,12 +479,13 @@ Mutant                       Change                              Why the ports c
 Three checks of the project's own run on a gate-level netlist, by default
 the one written from the final database (``CHECK_DATABASE=3_place`` or
 ``NETLIST=`` picks another). Cell models are generated at run time from the
-kit's Liberty, and the macros use the project's models. No final database
-exists yet, so each was run on the netlist written from the placed and
-stitched database of run ``layout_r1``. The results are listed below.
+kit's Liberty, and the macros use the project's models. The results on
+the netlist of ``layout_r13``'s final database, in the ``make signoff`` run
+of ``runs/release_1_3.rst``, are listed below, with the bad inputs that
+``make own_checks_bad_cases`` saw fail in the same run.
 
 ========================= ================ ===================================== =====================================
-Check                     Simulator        Placed netlist                        Bad input
+Check                     Simulator        Final netlist of ``layout_r13``       Bad input
 ========================= ================ ===================================== =====================================
 ``check_scan_shift``      Verilator        8 chains, 256 bits each, no mismatch  a chain one flip-flop short fails
 ``check_four_state``      Icarus           no unknown control output after reset a cut reset synchronizer fails

@@ -306,7 +306,7 @@ The hold margin of +0.5 ps is thin. The runs of section 10 follow.
 
 The patch stage's route loop stops with an error when faults remain after
 its sixth round. ``make patch_route_rounds_bad_case`` (``flow/flow.mk``,
-4 threads, commit of this record) showed it stop once: the patch stage's
+4 threads, commit 347f800) showed it stop once: the patch stage's
 routed database with ``eco_patch_slew_net_4`` unrouted
 (``flow/patch_rounds_case.tcl``) was routed again by
 ``flow/eco_route_patch.tcl`` with a router check that adds one short on
@@ -329,3 +329,21 @@ and the route stopped after the sixth:
 
 The case took 41.6 minutes at a peak of 11.1 GB. It stays outside
 ``make signoff`` and CI for its time.
+
+10. Sign-off, own checks and release
+====================================
+
+``make signoff SIGNOFF_FLAGS="--record -j 14"`` ran on a fresh clone of
+commit 39cfc2e with this build folder: every stage up to ``final`` was up
+to date, the views stage ran (38 min), and the sign-off run (``full``)
+gave
+
+.. code-block:: text
+
+   SIGNOFF PASS sussexite_agg: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with the figures of run ``r13_patch3`` (section 8). The eight own checks,
+the view checks, every bad case and the clamp mutants passed in the same
+command. The release run at commit 81d46bb, which holds the recorded
+``runs/signoff.csv``, gave ``SIGNOFF PASS sussexite_agg: 30 passed``
+(``runs/release_1_3.rst``).

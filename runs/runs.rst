@@ -99,6 +99,9 @@ layout_r13, ECO diag       sign-off  +8.9 ps    0           -3.8 ps    0        
 layout_r13, patch 1        patch     --         --          --         0          2     --           ``layout_r13.rst``
 layout_r13, patch 3        patch     +9.1 ps    0           +0.5 ps    0          0     12,898 um2   ``layout_r13.rst``
 layout_r13, sign-off       sign-off  +9.1 ps    0           +0.5 ps    0          0     12,904 um2   ``layout_r13.rst``
+layout_r13, rounds case    patch     --         --          --         0          1     --           ``layout_r13.rst``
+layout_r13, make signoff   sign-off  +9.1 ps    0           +0.5 ps    0          0     12,904 um2   ``release_1_3.rst``
+layout_r13, release run    sign-off  +9.1 ps    0           +0.5 ps    0          0     12,904 um2   ``release_1_3.rst``
 ========================== ========= ========== =========== ========== ========== ===== ============ ==============================
 
 In the ECO 1 rows, the DRC column of attempt 4 counts the router check's
@@ -107,7 +110,9 @@ left none, and that of attempt 1 the router's faults when it was stopped.
 In the ``layout_r13`` rows, the ECO clock round's DRC column counts the
 faults of its incremental route, which the repair round's full route
 replaced, and the ECO diag row's hold is sign-off's, of the ECO's routed
-database before the patch stage.
+database before the patch stage. The rounds case row is the patch route's round
+limit case (``make patch_route_rounds_bad_case``), whose DRC column counts
+the fault that its router check adds after every round.
 
 The first placement ran with ``test_mode`` free in the flow, so its repair
 spent effort on paths that exist only in test mode. The overflow of 191 is a
