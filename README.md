@@ -161,10 +161,11 @@ The test command, which CI runs, is
 It runs the sign-off tool's design, bench, coverage and mutant checks, the
 reference model's tests, the flow through placement, the early sign-off
 run on the placed database, and the floorplan check with its bad case. The
-latest dry run, on a fresh clone of commit f9e374e with an empty HOME,
-passed in 20 min 40 s at low priority on seven cores beside the global
-route of `layout_r13`. Earlier dry runs took from 11 min 42 s on an idle
-machine to 63 min 40 s beside a 14-thread detailed route.
+latest dry run, on a fresh clone of commit 81d46bb with an empty HOME,
+passed in 17 min 54 s at low priority, beside the clamp mutants of `make
+signoff` for its first eight minutes. Earlier dry runs took from 11 min
+42 s on an idle machine to 63 min 40 s beside a 14-thread detailed
+route.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
