@@ -266,8 +266,8 @@ on the fourth alone. A packet with ``in_last`` on an earlier beat ends there.
 A packet whose fourth beat has ``in_last`` low goes on up to and including the
 next beat with ``in_last`` high. Either error drops the whole packet and
 counts one ``FRAMING`` event. A dropped packet leaves no other trace: no sum,
-bitmap, count, state or other counter changes, and no result is delayed by
-it (section 6.1).
+bitmap, count, state or other counter changes, and it holds no result back. A
+stream of such packets delays a result by at most two cycles (section 6.1).
 
 The beats of a packet may be separated by idle cycles. A packet whose four
 beats arrive in four consecutive cycles is processed as it arrives. A packet
@@ -321,11 +321,11 @@ with 8 lanes).
 -----------------
 
 ``out_ready`` may stay low for any time. The block then holds the beat on
-``out_data`` and the header unchanged and keeps accepting contributions. It
-grants at most two further slots, each in round robin as it becomes ready,
-or three when the held beat is one of the last four of its packet. Later
-ones wait in the arbiter. Late contributions for a ready or draining slot go to its correction
-slot, never to its own sums, so a waiting result is never changed.
+``out_data`` and the header unchanged and keeps accepting contributions. At
+most two slots behind the held packet are granted, or three once three of its
+beats have been taken, each in round robin as it becomes ready, and later ones
+wait in the arbiter. Late contributions for a ready or draining slot go to its
+correction slot, never to its own sums, so a waiting result is never changed.
 
 6.3 Header
 ----------
@@ -484,8 +484,7 @@ Bits        Use
 
 The core works from a copy of ``CONTRIBUTORS``, ``TIMEOUT``, ``GRACE`` and the
 BIST start, which is renewed continuously through a request and acknowledge
-handshake. The copies of ``TIMEOUT`` and ``GRACE`` are held to 1 to
-32,767 as section 8.2 gives. A write reaches the core within 64 ``clk`` cycles. After a core
+handshake. A write reaches the core within 64 ``clk`` cycles. After a core
 reset the core takes a fresh copy before it raises ``in_ready``.
 
 9. Memory BIST
@@ -562,7 +561,7 @@ pass was built from. From then on an RTL change needs a reason from a
 report, a review or a failing test, written in its commit and in ``runs/``.
 
 Release 1.3 is laid out anew from RTL with two changes after the freeze.
-The core holds ``TIMEOUT`` and ``GRACE`` to 1 to 32,767 (section 8.2), and
+The core clamps its copies of ``TIMEOUT`` and ``GRACE`` (section 8.2), and
 a bank pair's release read waits only for a bank write that takes place,
 so that packets that commit nothing cannot hold a release back
 (section 5.2).
