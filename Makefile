@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 CONFIG        = signoff/sussexite_agg.toml
 SIGNOFF_OUT   = build/signoff
 
-.PHONY: ci bench function early signoff clamp_mutants
+.PHONY: ci bench function early signoff clamp_mutants correction_mutants
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -33,17 +33,22 @@ early: place
 # Full sign-off: synthesis to GDS, then every check
 # ----------------------------------------------------------------------------
 # The block's sign-off run, its own checks and view checks with their bad
-# cases, and the clamp mutants all run, and the target fails if any fails.
+# cases, and the clamp and correction mutants all run, and the target fails
+# if any fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: final views
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) -k own_checks own_checks_bad_cases check_views views_bad_cases clamp_mutants || status=1; \
+	$(MAKE) -k own_checks own_checks_bad_cases check_views views_bad_cases clamp_mutants correction_mutants || status=1; \
 	exit $$status
 
 # The bench's config_range run against hand mutants of the TIMEOUT and
-# GRACE clamp, which the sign-off draw may not hold
+# GRACE clamp, and its deadline run against hand mutants of the correction
+# slots, which the sign-off draw may not hold
 clamp_mutants:
-	scripts/clamp_mutants.sh build/checks/clamp_mutants
+	scripts/hand_mutants.sh clamp_mutants config_range build/checks/clamp_mutants
+
+correction_mutants:
+	scripts/hand_mutants.sh correction_mutants deadline build/checks/correction_mutants
 
 include flow/flow.mk
 include formal/model.mk

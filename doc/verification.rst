@@ -361,9 +361,10 @@ Run                        Covers                                               
                            to back behind a full slot, whose first result beat must come
                            within 22 cycles of the first beat of the packet that filled
                            it (18 at an idle port)
-``deadline``               Expiry, grace, correction headers, late drop, next round in    42 us
+``deadline``               Expiry, grace, correction headers, late drop, next round in    43 us
                            grace, nine expiries for eight correction slots, time base
-                           wrap, a deadline among steady openings (section 7.3)
+                           wrap, a deadline among steady openings (section 7.3), a
+                           correction slot freed by its own read out (section 7.4)
 ``backpressure``           ``out_ready`` low for 400 cycles and more with late            12 us
                            contributions to ready and draining slots, round robin order
 ``races``                  Expiry, grace end and a first beat swept cycle by cycle across 73 us
@@ -425,7 +426,32 @@ falls next to the scan's read of slot 20. A scan that dropped its read at
 every state write, and not only at a write to the row read, would then miss
 the deadline for as long as the stream lasts.
 
-7.4 Coverage and mutants
+7.4 A correction slot freed by its read out
+-------------------------------------------
+
+A correction slot is free once its packet has been read out (interface
+specification, section 4.2). The ``deadline`` run ends with a core reset and
+a case in which that free slot is the only one: slot 40 expires and its
+correction slot takes one late contribution; slots 41 to 47 then expire and
+take the seven others, with grace windows that end 200 time base steps after
+slot 40's. Slot 40's correction packet comes out at its grace end, and no
+other result drains before slot 48 expires 50 steps later. Slot 48 must get
+the drained correction slot, so a late contribution to it must be summed and
+come out in a correction packet. A correction slot that is freed by another
+row's drain, and not by its own, stays draining here, and the contribution is
+dropped.
+
+``make correction_mutants`` runs the ``deadline`` run on the RTL and on each
+patch in ``tests/correction_mutants/`` (``scripts/hand_mutants.sh``), and
+passes when the RTL passes and every mutant fails. Its one mutant compares the
+drain row with ``!=`` in place of ``==`` in ``slot_tracker.sv``, at the drain
+report of each correction slot. On bc39e2e's RTL the ``deadline`` run passed
+and the mutant failed in this case: the correction packet for slot 48 did not
+come out, and ``LATE_SUMMED`` read 1 and ``LATE_DROPPED`` 1 where 2 and 0 were
+expected. The earlier cases of the run did not fail on the mutant, since in
+each of them another row drained before a correction slot was next needed.
+
+7.5 Coverage and mutants
 ------------------------
 
 The sign-off tool's coverage check passes on these runs with 99.0% of lines

@@ -2535,6 +2535,50 @@ module sussexite_agg_tb;
       wait_results();
     end
     check_counters("deadline while slots open");
+
+    // A correction slot is free once its packet has been read out. Slot 40's
+    // correction slot becomes ready and drains while the seven others are in
+    // grace, and no other result drains before slot 48 expires, so slot 48
+    // gets a correction slot only if the drained one was freed by its own
+    // read out.
+    core_reset(4);
+    wait_cycles(80);
+    configure(8, 100, 1000);
+    base = 16'd20000;
+    job  = job_value(35, 0);
+    set_time(base);
+    send(40, job, 0, ACCEPTED);
+    flush();
+    set_time(base + 16'd100);
+    wait_cycles(300);
+    wait_results();
+    send(40, job, 1, LATE_SUMMED);
+    flush();
+    set_time(base + 16'd200);
+    for (int s = 41; s < 48; s++)
+      send(s, job, 0, ACCEPTED);
+    flush();
+    set_time(base + 16'd300);
+    wait_cycles(300);
+    wait_results();
+    set_time(base + 16'd1050);
+    send(48, job, 0, ACCEPTED);
+    flush();
+    set_time(base + 16'd1100);
+    wait_cycles(20);
+    wait_results();
+    set_time(base + 16'd1150);
+    wait_cycles(300);
+    wait_results();
+    send(48, job, 1, LATE_SUMMED);
+    send(48, job, 0, DUPLICATE);
+    flush();
+    set_time(base + 16'd1300);
+    wait_cycles(20);
+    set_time(base + 16'd2150);
+    wait_cycles(20);
+    wait_results();
+    check_counters("correction slot freed by its read out");
   endtask
 
 

@@ -1,28 +1,31 @@
 #!/usr/bin/env bash
 # ============================================================================
-# clamp_mutants.sh : config_range run against hand mutants of the clamp
+# hand_mutants.sh : one bench run against a set of hand mutants of the RTL
 # ============================================================================
-# Usage: clamp_mutants.sh [WORK]
+# Usage: hand_mutants.sh SET TEST [WORK]
 # Copies the RTL and testbench into WORK/src, then builds the testbench on
-# that copy and on one copy per patch of tests/clamp_mutants/, and runs
-# +test=config_range on each. Exit status 0 only when the unmutated copy
-# passes and every mutant fails or hangs. A mutant that does not apply or
-# does not build counts as not caught.
+# that copy and on one copy per patch of tests/SET/, and runs +test=TEST on
+# each. Exit status 0 only when the unmutated copy passes and every mutant
+# fails or hangs. A mutant that does not apply or does not build counts as
+# not caught.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${1:-build/checks/clamp_mutants}
+[[ $# -ge 2 ]] || { echo "usage: hand_mutants.sh SET TEST [WORK]"; exit 2; }
+set_name=$1
+test_name=$2
+work=${3:-build/checks/$set_name}
 threads=${CHECK_THREADS:-4}
 cd "$root"
 
 fail() {
-  echo "FAIL clamp mutants: $*"
+  echo "FAIL $set_name: $*"
   exit 1
 }
 
 shopt -s nullglob
-mutants=(tests/clamp_mutants/*.patch)
-[[ ${#mutants[@]} -gt 0 ]] || fail "no patch in tests/clamp_mutants"
+mutants=(tests/"$set_name"/*.patch)
+[[ ${#mutants[@]} -gt 0 ]] || fail "no patch in tests/$set_name"
 
 # ----------------------------------------------------------------------------
 # Unmutated copy of the sources
@@ -67,10 +70,10 @@ run_copy() {
     echo build
     return
   fi
-  timeout 300 "$work/$name/obj/V$bench_top" +test=config_range +period_ns=1 \
-    > "$work/$name/config_range.log" 2>&1 || true
-  if grep -q '^BENCH PASS' "$work/$name/config_range.log" &&
-     ! grep -qE '^BENCH FAIL|^error|%Error' "$work/$name/config_range.log"; then
+  timeout 300 "$work/$name/obj/V$bench_top" +test="$test_name" +period_ns=1 \
+    > "$work/$name/run.log" 2>&1 || true
+  if grep -q '^BENCH PASS' "$work/$name/run.log" &&
+     ! grep -qE '^BENCH FAIL|^error|%Error' "$work/$name/run.log"; then
     echo pass
   else
     echo fail
@@ -83,7 +86,7 @@ run_copy() {
 mkdir -p "$work/unmutated"
 verdict=$(run_copy unmutated "$work/src/rtl")
 printf '%-32s %s\n' unmutated "$verdict"
-[[ $verdict == pass ]] || fail "config_range does not pass on the unmutated copy ($work/unmutated)"
+[[ $verdict == pass ]] || fail "$test_name does not pass on the unmutated copy ($work/unmutated)"
 
 # ----------------------------------------------------------------------------
 # Mutants
@@ -105,11 +108,11 @@ for patch in "${mutants[@]}"; do
     build) result="NOT RUN, does not build";       missed+=("$name") ;;
     apply) result="NOT RUN, patch does not apply"; missed+=("$name") ;;
   esac
-  first=$(grep -m1 '^error' "$work/$name/config_range.log" 2> /dev/null || true)
+  first=$(grep -m1 '^error' "$work/$name/run.log" 2> /dev/null || true)
   printf '%-32s %s\n' "$name" "$result"
   [[ -n $first ]] && printf '%-32s   %s\n' "" "$first"
 done
 
-echo "$caught of ${#mutants[@]} clamp mutants caught by config_range"
+echo "$caught of ${#mutants[@]} mutants of $set_name caught by $test_name"
 [[ ${#missed[@]} -eq 0 ]] || fail "not caught: ${missed[*]}"
-echo "PASS clamp mutants"
+echo "PASS $set_name"

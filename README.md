@@ -173,8 +173,10 @@ design and on their bad inputs, and `make signoff` rebuilds every result
 from a clean checkout (synthesis, floorplan, placement, clock tree, global
 and detailed routing, the ECO stage, the patch stage, the GDS and the
 views), then runs the full sign-off, the own checks and view checks with
-their bad cases, and the clamp mutants. From an empty build folder it
-takes about seven hours on this machine (`runs/release_1_3.rst`). The flow
+their bad cases, and the clamp and correction mutants. From an empty build
+folder it took about seven hours on this machine (`runs/release_1_3.rst`),
+before the correction mutants were added; they take about two minutes more
+at six threads. The flow
 stages are rerun when the content of an input changes, judged by stamps
 that name each input relative to the project's root, so a build folder
 serves a checkout at any path, and each stage saves its database under
@@ -227,5 +229,8 @@ CHECK_SPEF_FAST=build/flow/5_1_clock_fast.spef`).
 `make views` writes the abstract and timing models, and `make check_views`
 checks them as a top level reads them (`runs/views_r2.rst`).
 `make clamp_mutants` runs the bench's `config_range` test against nine
-hand mutants of the `TIMEOUT` and `GRACE` clamp, and passes when the
-unmutated RTL passes and every mutant fails.
+hand mutants of the `TIMEOUT` and `GRACE` clamp, and `make
+correction_mutants` its `deadline` test against a hand mutant of the
+correction slots' drain report (`doc/verification.rst`, section 7.4); each
+passes when the unmutated RTL passes and every mutant fails. Both run in
+`make signoff`, not in CI.
