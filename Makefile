@@ -7,7 +7,7 @@ export TMPDIR ?= /tmp
 CONFIG        = signoff/sussexite_agg.toml
 SIGNOFF_OUT   = build/signoff
 
-.PHONY: ci bench function early signoff clamp_mutants correction_mutants
+.PHONY: ci bench function early signoff clamp_mutants correction_mutants hand_mutants_bad_case
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -49,6 +49,13 @@ clamp_mutants:
 
 correction_mutants:
 	scripts/hand_mutants.sh correction_mutants deadline build/checks/correction_mutants
+
+# Bad case of the mutant script: the clamp mutants against the deadline run,
+# which misses some of them, must fail it
+hand_mutants_bad_case:
+	@if scripts/hand_mutants.sh clamp_mutants deadline build/checks/hand_mutants_bad_case; then \
+	  echo "FAIL hand_mutants_bad_case: the script passed on a run that misses clamp mutants"; exit 1; \
+	else echo "PASS hand_mutants_bad_case: the script failed as it must"; fi
 
 include flow/flow.mk
 include formal/model.mk

@@ -450,6 +450,10 @@ and the mutant failed in this case: the correction packet for slot 48 did not
 come out, and ``LATE_SUMMED`` read 1 and ``LATE_DROPPED`` 1 where 2 and 0 were
 expected. The earlier cases of the run did not fail on the mutant, since in
 each of them another row drained before a correction slot was next needed.
+``make hand_mutants_bad_case`` runs the script with the clamp mutants
+against the ``deadline`` run, which is not the clamp's test, and passes only
+when the script fails. On b8ebe9f 6 of the 9 clamp mutants survived and the
+script failed, in 12 min and again in 10 min at four threads.
 
 7.5 Coverage and mutants
 ------------------------

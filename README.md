@@ -175,8 +175,8 @@ and detailed routing, the ECO stage, the patch stage, the GDS and the
 views), then runs the full sign-off, the own checks and view checks with
 their bad cases, and the clamp and correction mutants. From an empty build
 folder it took about seven hours on this machine (`runs/release_1_3.rst`),
-before the correction mutants were added; they take about two minutes more
-at six threads. The flow
+before the correction mutants were added; they took two minutes more at
+`CHECK_THREADS=6`. The flow
 stages are rerun when the content of an input changes, judged by stamps
 that name each input relative to the project's root, so a build folder
 serves a checkout at any path, and each stage saves its database under
@@ -233,4 +233,6 @@ hand mutants of the `TIMEOUT` and `GRACE` clamp, and `make
 correction_mutants` its `deadline` test against a hand mutant of the
 correction slots' drain report (`doc/verification.rst`, section 7.4); each
 passes when the unmutated RTL passes and every mutant fails. Both run in
-`make signoff`, not in CI.
+`make signoff`, not in CI. `make hand_mutants_bad_case` runs the clamp
+mutants against `deadline`, which misses six of them, and passes only when
+the script fails (10 to 12 min at four threads).
