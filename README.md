@@ -56,7 +56,10 @@ The design is **signed off** at commit 81d46bb (release 1.3,
 
 and `make signoff` at commit 39cfc2e, on the same build folder, passed
 with every own check, view check, bad case and clamp mutant.
-`signoff/pending` is empty.
+`signoff/pending` is empty. Commits after 81d46bb change the bench, the
+mutant scripts and the documents, not the RTL or the flow; in the CI dry
+runs of b8ebe9f and 0783d5a the sign-off tool's design, bench, coverage and
+mutant checks passed with the coverage and mutant figures of the table.
 
 Release 1.3 differs from release 1.2 in three ways:
 
@@ -161,11 +164,10 @@ The test command, which CI runs, is
 It runs the sign-off tool's design, bench, coverage and mutant checks, the
 reference model's tests, the flow through placement, the early sign-off
 run on the placed database, and the floorplan check with its bad case. The
-latest dry run, on a fresh clone of commit 81d46bb with an empty HOME,
-passed in 17 min 54 s at low priority, beside the clamp mutants of `make
-signoff` for its first eight minutes. Earlier dry runs took from 11 min
-42 s on an idle machine to 63 min 40 s beside a 14-thread detailed
-route.
+latest dry run, on a fresh clone of commit 0783d5a with an empty HOME,
+passed in 22 min 27 s at low priority on an otherwise idle machine.
+Earlier dry runs took from 11 min 42 s on an idle machine to 63 min 40 s
+beside a 14-thread detailed route.
 
 Outside CI, `make model` runs the protocol models, `make own_checks` and
 `make own_checks_bad_cases` run the project's own checks on the final
